@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by readers who had only
+the requirements and the plan, and who worked concrete cases through it.
+Each finding is listed with the failing case, its severity, the fix (or
+the reason for none) and the bench run, check or flow run that shows it.
+Bench runs are named by their plusargs (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - R1
+     - Lanes unwrapped their stamps in their own domains, so a lane reset
+       after 60,000 windows restarted that lane at epoch 0 and every
+       record became late. Releases straddling the 4095-to-0 wrap left
+       lanes 4,096 windows apart.
+     - high
+     - The FIFO carries the raw 24-bit record, and the merge extends
+       windows once against its own 38-bit count.
+     - ``test=resets`` (rx2_rst_n alone after more than 4,096 windows;
+       releases across the wrap)
+   * - R2
+     - hresetn released through a synchronizer while the slave reset
+       synchronously, so a write in the first hclk cycle was lost and
+       answered OKAY.
+     - high
+     - The hclk domain takes hresetn directly; only its core copy is
+       synchronized.
+     - ``test=resets`` (write and read of SCRATCH in the first cycle,
+       also with core_rst_n low)
+   * - R3
+     - The throughput goal sits at the lanes' ceiling (2.401 G edges/s),
+       so a workload that misses a window, or a clock of 1.667 ns, fails
+       it. Lanes faster than the core made each lane drop different
+       windows.
+     - high
+     - Workload with every lane valid in every window at exactly
+       1.666 ns, measured over whole rx cycles, failing on any refusal.
+       Capacity run with all rx clocks at 1.111 ns.
+     - ``test=workload``, ``test=capacity``
+   * - R4
+     - A batch whose odd slots fell in two segments needed two reads and
+       two writes of one 1R1W accumulator bank.
+     - high
+     - A batch never crosses a segment boundary.
+     - ``test=pattern``, and the assertion of one read and one write per
+       bank per cycle in ``ssca_accumulator``
+   * - R5
+     - A phase-detector offset from a reference up to eight batches old
+       overflowed 24 bits below the 2^24-tick gap rule.
+     - medium
+     - The restart rule is tested against the reference that the batch
+       reads, ``S(n-8)``, so the offset is always below 2^24.
+     - ``test=gap``, ``test=backpressure``, and the offset assertion at
+       P0 in ``ssca_loop``
+   * - R6
+     - At L = 8,192 and k = 0 a span was shorter than the estimator's
+       work, so the pairs swapped onto an uncleared pair.
+     - medium
+     - Legal range L at least 8,192 and L x 2^k at least 65,536, with an
+       ERROR response outside it.
+     - ``test=ssc`` (smallest legal span, illegal writes)
+   * - R7
+     - The coefficient swap raced the segment-0 prefetch, so segment 0
+       could use an unwritten word.
+     - high
+     - No prefetch: every batch reads its own segment's word, and the
+       swap is decided at a span's first batch from a finished profile.
+     - ``test=ssc`` (random memory contents at start, a profile
+       finishing in segment 127)
+   * - R8
+     - A reset of one FIFO side moved its pointer while its flag crossed
+       separately, so the core re-read emitted entries.
+     - medium
+     - Reset handshake holds both pointers at zero until each side has
+       seen the other out of reset, and the late drop applies at every
+       pop.
+     - ``test=reset_min`` (lane and core resets in each cycle of a FIFO
+       transfer)
+   * - R9
+     - The merge waited for a joining lane about eight cycles before its
+       first record, so other lanes' FIFOs overflowed.
+     - medium
+     - A lane joins when its first record reaches the core, and an empty
+       joined lane is waited for at most six cycles.
+     - ``test=lanes``
+   * - R10
+     - The south macro row did not fit between the centre and the east
+       edge with the SE clock keep-out.
+     - medium
+     - The row runs from about x = 80 to x = 200 um, with 20 um clear at
+       the SE corner.
+     - ``make check-place``, and signoff ``macros`` on the placed
+       database
+   * - R11
+     - At SLOTS = 3 the 1,024-tick span bound gave 2.16 G edges/s on a
+       legal pattern, and SLOTS = 5 gained nothing with a one-window
+       merge.
+     - medium
+     - The bound is 2,048 ticks at SLOTS = 3.
+     - ``test=pattern`` (the three-window pattern at full rate)
+   * - R12
+     - The 48-bit time wrap was given as 458 us instead of 458 s.
+     - low
+     - Every time comparison is modular.
+     - ``test=gap`` (time preset near the wrap)
+   * - R13
+     - Capturing both records at once after an arm offset the TIE record
+       by the values in flight.
+     - low
+     - The arm is tagged onto one batch and each record starts when that
+       batch reaches it.
+     - ``test=records``, ``test=workload``
+   * - R14
+     - Clock targets were stated at SS only.
+     - low
+     - Insertion and skew are measured at SS and FF.
+     - The project's clock script in ``make signoff``
+   * - R15
+     - scan_en held in every mode would leave its fan-out tree untimed.
+     - low
+     - scan_en is free in shift with its input budget.
+     - ``signoff run --early``, modes func and shift
+   * - R16
+     - The cell ceiling of 96,000 allows 144,000 synthesized cells.
+     - low
+     - None: the ceiling is twice the estimate on purpose, and the
+       48,000-cell target is met by SLOTS.
+     - Trial synthesis counts in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - S1
+     - After a loss of signal the loop restarted at an arbitrary SSC
+       phase while the old profile and half-filled accumulators stayed,
+       so every TIE value was corrected at the wrong phase. A core reset
+       left random sums.
+     - high
+     - A restart empties both accumulator pairs (valid bits), stops the
+       estimator and drops the applied profile, and segments count from
+       the restart batch.
+     - ``test=gap``, ``test=ssc``
+   * - S2
+     - A prefetching correction gave the first edges after a skipped
+       segment the wrong segment's coefficients, and never decided the
+       swap when segment 0 was skipped.
+     - high
+     - Each batch reads its own segment's coefficients.
+     - ``test=pattern``, ``test=backpressure``
+   * - S3
+     - A disabled lane's FIFO filled with stale records that were
+       emitted as current edges, 4,096 windows off, once the lane was
+       enabled.
+     - high
+     - The core pops and discards the records of every lane that is out
+       of reset and not joined.
+     - ``test=lanes``
+   * - S4
+     - Backpressure delayed a span end until the estimator was still
+       busy at the next one, so the pairs swapped under it.
+     - high
+     - At a span end the pairs swap only if the estimator is idle,
+       otherwise the same pair goes on accumulating and
+       ``PROFILE_SKIPS`` counts.
+     - Not yet covered by a bench run (listed as open)
+   * - S5
+     - Synchronizers with asynchronous clear let reset assertion reach
+       thousands of flops untimed around a clock edge.
+     - high
+     - Plain two-flop synchronizers without clear for core_rst_n and
+       rxN_rst_n, so assertion is clocked too.
+     - ``test=reset_min``, signoff ``crossings``
+   * - S6
+     - Legal settings with L x 2^k above 2^24 overflowed the 16-bit
+       segment counts.
+     - medium
+     - Upper bound L x 2^k at most 2^24, with an ERROR response.
+     - ``test=ssc`` (illegal writes)

@@ -1,0 +1,399 @@
+Chipinge-SSCA specification
+===========================
+
+Chipinge-SSCA measures the time-interval error (TIE) of one oscilloscope
+channel's serial data. The sampler die sends the data's edge times over
+four source-synchronous lanes. We capture each lane on its forwarded
+clock, merge the edges back into time order, track the recovered clock
+with a third-order loop and subtract the spread-spectrum (SSC) residue
+that the loop leaves. Corrected TIE values leave on a 128-bit
+valid/ready stream, one for each accepted edge and in edge order. An
+AHB-Lite slave sets the block up and reads its counters and records.
+
+The ports, registers and the rules seen at them are in the interface
+page. This page gives the processing exactly, then the units, clocks,
+memories and floorplan that implement it. The reference model
+(``model/ssca_model.py``) follows the processing sections line by line.
+
+Time and number formats
+-----------------------
+
+A tick is 1/1024 of the sampler cycle, 1.628 ps at 600 MHz. A window is
+one sampler cycle. Inside the block an edge time ``T`` is 48 bits of
+ticks, ``{window count[37:0], place[9:0]}``, and all arithmetic on times
+is modulo 2^48. The time wraps after 458 s of running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Unit (LSB)
+     - Note
+   * - Edge time ``T``, reference ``Tref``
+     - 48
+     - tick
+     - modulo 2^48
+   * - NCO phase ``P``
+     - 48
+     - 2^-32 UI
+     - 16 integer bits, modulo 2^16 UI
+   * - NCO frequency ``F``
+     - 40
+     - 2^-40 UI/tick
+     - unsigned; phase detectors use ``Fhi = F[39:8]``
+   * - Frequency ramp ``R``
+     - 32
+     - 2^-40 UI/tick a batch
+     - signed
+   * - Raw TIE ``r``, error sum ``E``
+     - 32, 35
+     - 2^-32 UI
+     - signed
+   * - Profile node, slope
+     - 32, 32
+     - 2^-32 UI, 2^-44 UI/tick
+     - signed
+   * - TIE value
+     - 32
+     - 2^-30 UI
+     - signed, ``0x8000_0000`` is the filler
+
+The widths come from the worst cases. A phase-detector offset is below
+2^24 ticks (27 us) by the restart rule, and ``Fhi`` is below 1 UI a
+tick, so the 56-bit product keeps 32 fraction bits and its integer part
+needs only the 16 bits of the phase. With 32 fraction bits the phase
+error over a full 2^24-tick offset stays under 2^-8 UI even with
+``Fhi`` rounded, and the loop corrects it. The frequency keeps 8 more
+fraction bits than the detectors use, so that frequency steps for SSC
+tracking (about 4,700 LSB a batch at 0.5% spread and 33 kHz) are not lost.
+Raw TIE lies in [-0.5, 0.5) UI, so its sum over five slots fits 35 bits.
+A segment collects at most L x 2^k / 512 edges in each slot group, at
+most 32,768 with L x 2^k at most 2^24, so a 16-bit count and a 48-bit sum
+of raw TIE never overflow.
+
+Processing
+----------
+
+This section fixes every value that the block outputs. Times, window
+counts and batches follow only from the accepted edges and the register
+values, never from the cycle at which something happens, except where a
+rule says so.
+
+Merge and acceptance
+~~~~~~~~~~~~~~~~~~~~
+
+The merge keeps a 38-bit count ``C`` of the last window emitted. A
+record's 12-bit window ``w`` is extended to the value ``Wx`` that is
+congruent to ``w`` modulo 4096 and lies in ``[C - 2047, C + 2048]``. At
+a first join (no lane joined before) the extension is
+``{WINDOW_BASE, w}`` instead. A record with ``Wx <= C`` is late.
+The merge emits windows in increasing order. Each emitted window's valid
+edges, with time ``T = {Wx, stamp[9:0]}``, are sorted by place and then
+by lane, and are accepted or refused together (interface page).
+
+Batches
+~~~~~~~
+
+Accepted edges are grouped into batches, in order. A batch takes the
+next edges while all of these hold:
+
+* it has at most SLOTS edges;
+* every edge lies in the same segment (the same ``j`` below);
+* the last edge lies less than ``B`` ticks after the first, with
+  ``B = 1024``, or 2048 at SLOTS = 3.
+
+A batch is closed as soon as the next edge breaks a rule, or once the
+merge has emitted every window that could still hold an edge for it
+(the window of the first edge plus ``B / 1024``), or when no lane is
+joined. Slot ``i`` of a batch holds its ``i``-th edge.
+
+Tracking loop
+~~~~~~~~~~~~~
+
+The loop state after batch ``n`` is ``S(n) = {Tref, P, F, R}``. Batch
+``n`` reads the state ``S(n-8)``, eight batches old, whatever the
+traffic, so that its result does not depend on timing. Batches since a
+restart are numbered from the restart batch ``m``, and every batch from
+``m`` to ``m + 7`` reads the restart state ``S0``:
+
+* ``Tref`` = time of the first edge of batch ``m``;
+* ``P`` = 0, ``R`` = 0;
+* ``F`` = ``FREQ_INIT * 2^8``.
+
+``S(m - 1)`` is also ``S0``.
+
+**Restart.** Batch ``n`` restarts the loop, and becomes batch ``m``, if
+it is the first batch after a core reset, after a first join or after a
+``CTRL.RESTART`` write, or if its last edge lies 2^24 ticks or more after
+``Tref`` of ``S(n-8)``. A restart also restarts the SSC profile (below)
+and counts in ``RESTARTS``.
+
+**Phase detectors.** For edge ``i`` of batch ``n`` at time ``T(i)``,
+with ``S = S(n-8)``:
+
+::
+
+    off(i)   = T(i) - S.Tref                          (below 2^24)
+    phase(i) = (S.P + off(i) * S.F[39:8]) mod 2^48
+    r(i)     = phase(i)[31:0] as a signed number       (raw TIE)
+
+**Loop filter and NCO.** With ``E`` the sum of the batch's ``r(i)``,
+``Tlast`` its last edge's time and ``S' = S(n-1)``:
+
+::
+
+    dT   = Tlast - S'.Tref
+    A    = (dT * S.F[39:8]) mod 2^48
+    P(n) = (S'.P + A + floor(E * KP / 2^16)) mod 2^48
+    F(n) = (S'.F + sext(S'.R) + floor(E * KI / 2^24)) mod 2^40
+    R(n) = (S'.R + floor(E * KR / 2^32)) mod 2^32
+    Tref(n) = Tlast
+
+``floor`` of a signed product is an arithmetic shift. The phase advance
+``A`` uses the frequency that the batch read, eight batches old, so that
+the single-cycle update adds only finished products.
+
+SSC profile
+~~~~~~~~~~~
+
+The profile is a piecewise-linear estimate of the raw TIE over one SSC
+period of 128 segments of L ticks. ``L`` and ``k`` come from ``SSC_CFG``
+as sampled at the restart. For an edge at time ``T``, with ``T0`` the
+first edge time of the restart batch:
+
+::
+
+    u = (T - T0) mod 2^48
+    j = floor(u / L)             segment number since the restart
+    s = j mod 128                segment
+    p = u - j * L                place in the segment (below 2^24)
+    sigma = floor(j / (128 * 2^k))   span number
+
+**Accumulation.** Each edge adds ``r(i)`` to the sum and one to the count
+of segment ``s`` in the accumulating pair, in the bank of its slot group
+(even or odd slot). At a restart both pairs are emptied, the estimator
+stops, no profile applies, and pair 0 accumulates.
+
+**Span ends.** At the first batch of a new span, in this order:
+
+1. If the estimator has finished a profile that does not yet apply, the
+   coefficient banks swap and that profile applies from this batch on.
+   ``PROFILES`` counts one.
+2. If the estimator is idle, it starts on the accumulating pair, and the
+   other (empty) pair accumulates from this batch on. Otherwise
+   ``PROFILE_SKIPS`` counts one and the same pair goes on accumulating.
+
+In steady running the profile measured over span ``sigma`` therefore
+applies through span ``sigma + 2``. The estimator empties its pair when
+it finishes.
+
+**Estimator.** For each segment ``s`` with ``c`` the sum of both banks'
+counts and ``x`` the sum of their sums:
+
+::
+
+    mean(s)  = 0 if c == 0, else x / c truncated toward zero
+    node(s)  = floor((mean(s-1) + mean(s)) / 2)
+    inv      = floor(2^40 / L)
+    slope(s) = sat32(floor((node(s+1) - node(s)) * inv / 2^28))
+
+with segment indices modulo 128 and ``sat32`` saturating to a 32-bit
+signed number. Node ``s`` is the profile at the start of segment ``s``.
+
+**Correction.** For edge ``i`` in segment ``s`` at place ``p``:
+
+::
+
+    c(i)   = node(s) + floor(slope(s) * p / 2^12)   with a profile, else 0
+    v(i)   = r(i) - c(i)
+    tie(i) = floor(v(i) / 4), saturated to [-2^31 + 1, 2^31 - 1]
+
+Records
+~~~~~~~
+
+Edge record entry k holds the k-th edge from the armed batch on: its
+time, polarity, lane and segment ``s``. TIE record entry k holds its
+``tie`` value.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - Lane capture (x4)
+     - ``ssca_lane_capture``
+     - ``rx_clkN``
+     - Pin registers, one record a cycle into the lane FIFO
+   * - Lane FIFO (x4)
+     - ``ssca_lane_fifo``
+     - ``rx_clkN`` / ``core_clk``
+     - 8 records of 24 bits, Gray pointers, reset handshake
+   * - Merge
+     - ``ssca_merge``
+     - ``core_clk``
+     - Window extension, join and leave, late drop, sort, accept or
+       refuse, sequence check
+   * - Edge queue, repack and segment tracker
+     - ``ssca_edge_queue``, ``ssca_repack``
+     - ``core_clk``
+     - Batches, segments and places, output credits, restart hold
+   * - Phase detectors, loop filter, NCO
+     - ``ssca_loop``, ``ssca_phase_detector``, ``ssca_loop_filter``
+     - ``core_clk``
+     - Raw TIE and the loop update with its 8-entry state history
+   * - SSC profile
+     - ``ssca_ssc``, ``ssca_accumulator``, ``ssca_estimator``,
+       ``ssca_correction``
+     - ``core_clk``
+     - Accumulators, estimator, coefficient banks, correction
+   * - Output queue
+     - ``ssca_out_queue``
+     - ``core_clk``
+     - Four banks of 16 values, beats of four, filler flush
+   * - Records
+     - ``ssca_records``
+     - ``core_clk``
+     - Edge and TIE records, capture and readout
+   * - AHB slave and register file
+     - ``ssca_ahb_slave``, ``ssca_regfile``
+     - ``hclk`` / ``core_clk``
+     - Decode, hclk registers, request/acknowledge bridge, core
+       registers and counters
+
+One batch can enter the phase detectors every core cycle. The repack
+sends a batch only when the output queue has room for every value in
+flight, so ``tie_ready`` reaches nothing but the output queue and no
+pipeline stage ever stalls. The merge never stalls on the output
+either. It emits every window as it arrives, so its window count
+follows the sampler, and when the edge queue is full the window's edges
+are refused.
+
+The loop closes in exactly eight cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - P0
+     - Batch issued, state ``S(n-8)`` read from the history, offsets
+   * - P1, P2
+     - Offset times frequency, and the phase advance ``dT * Fhi``
+   * - P3
+     - Phase add, raw TIE
+   * - F0
+     - Error sum ``E``
+   * - F1, F2
+     - Gain products ``E * KP``, ``E * KI``, ``E * KR``
+   * - F3
+     - Single-cycle update of ``P``, ``F``, ``R`` and ``Tref``, written
+       into history entry ``n mod 8``
+
+Batch ``n + 8`` reads the entry at its P0, in the cycle after batch
+``n``'s F3 at the earliest. Because batches issue at most once a cycle,
+the entry is always written in time, and with gaps in the traffic it is
+simply older than the newest state.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - Edge record
+     - fakeram_256x64, single port
+     - 8
+     - 16.72 x 42.0
+     - 2,048 edges, edge k in bank k mod 8
+   * - TIE record
+     - fakeram7_256x32, single port
+     - 4
+     - 8.36 x 42.0
+     - 1,024 values, value k in bank k mod 4
+   * - Segment accumulators
+     - fakeregfile_128x64, 1R1W
+     - 4
+     - 8.36 x 33.6
+     - Two pairs by two slot groups, {count 16, sum 48}
+   * - Segment coefficients
+     - fakeregfile_128x64, 1R1W
+     - 2
+     - 8.36 x 33.6
+     - Applied and next profile, {slope 32, node 32}
+
+The macros take 8,707 um2. Each stands behind a wrapper
+(``ssca_sram_1p_256x64``, ``ssca_sram_1p_256x32``,
+``ssca_sram_2p_128x64``) whose output register is the only logic on
+the read data, so a read takes two cycles. The project's own simulation
+models are in ``sim/``. The platform gives only typical timing views
+(0.218 ns clock to output), so timing derates them by 10% and every
+figure that rests on them is an estimate.
+
+Accumulator entries carry valid bits in flip-flops. A restart, or the
+estimator finishing with a pair, clears them in one cycle, and a cleared
+entry reads as zero, so random contents at power-up never reach a
+profile.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func / shift (ns)
+     - Source
+     - Domain
+   * - ``core_clk``
+     - 1.111 / 10
+     - pin at the SE corner
+     - everything not listed below
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 1.666 / 10
+     - west edge, in the middle of its lane's pins
+     - lane capture and FIFO write side
+   * - ``hclk``
+     - 4.0 / 10
+     - north edge
+     - AHB slave and the hclk registers
+
+The modes are ``func`` and ``shift``. In shift every clock runs at
+100 MHz, ``test_mode`` is held at 1 and ``scan_en`` is left free with
+its input budget, so its fan-out tree is timed. In func both are held at
+0, and ``scan_in`` and ``scan_out`` carry no data.
+
+``core_rst_n`` and each ``rxN_rst_n`` enter through a two-flop
+synchronizer without asynchronous clear (``ssca_reset_sync``). Assertion
+and release are therefore both clocked and timed, and the logic uses the
+result as a synchronous reset, since ASAP7's scan flops have no reset
+pin. In test_mode the pin bypasses the synchronizer. ``hresetn`` is used
+directly as a synchronous reset in the hclk domain, because AHB-Lite
+releases it in step with ``hclk`` and a master may start a transfer in
+the first cycle after it. Only its copy into ``core_clk`` is
+synchronized.
+
+The crossings are the lane FIFOs' Gray pointers and their reset flags,
+the FIFO words read by the core, the hclk/core request/acknowledge
+bridge with its data held stable, and the reset pins. Each is bounded
+by ``set_max_delay -ignore_clock_latency`` with ``set_false_path
+-hold``. Clock gates (``ssca_clock_gate``) stop the record write logic
+and the estimator while they are idle.
+
+Minimum reset lengths follow from the synchronizers and handshakes. A
+core reset must reach the far side of every lane FIFO and of the bridge
+before it ends: two ``core_clk`` cycles to enter the core, then two
+cycles of the slowest other clock (``hclk``, 8 ns) to be seen there, so
+32 core cycles (35.6 ns) leave margin. A lane reset needs two
+``rx_clk`` cycles to enter and two core cycles to be seen by the merge,
+which 8 ``rx_clk`` cycles cover.
