@@ -259,12 +259,12 @@ cleared by any write.
    * - 0x0110
      - ``KI``
      - RW
-     - 0x0080
+     - 0x0200
      - [15:0] frequency gain
    * - 0x0114
      - ``KR``
      - RW
-     - 0x0040
+     - 0x0100
      - [15:0] frequency-ramp gain
    * - 0x0118
      - ``SSC_CFG``

@@ -66,7 +66,7 @@ needs only the 16 bits of the phase. With 32 fraction bits the phase
 error over a full 2^24-tick offset stays under 2^-8 UI even with
 ``Fhi`` rounded, and the loop corrects it. The frequency keeps 8 more
 fraction bits than the detectors use, so that frequency steps for SSC
-tracking (about 4,700 LSB a batch at 0.5% spread and 33 kHz) are not lost.
+tracking (about 4,700 LSB a batch at 0.5% spread, 33 kHz and a UI of 128 ticks) are not lost.
 Raw TIE lies in [-0.5, 0.5) UI, so its sum over five slots fits 35 bits.
 A segment collects at most L x 2^k / 512 edges in each slot group, at
 most 32,768 with L x 2^k at most 2^24, so a 16-bit count and a 48-bit sum
@@ -108,6 +108,12 @@ merge has emitted every window that could still hold an edge for it
 (the window of the first edge plus ``B / 1024``), or when no lane is
 joined. Slot ``i`` of a batch holds its ``i``-th edge.
 
+Whether a batch restarts the loop (below) is decided on the candidate
+that the first and third rules alone give. A restart batch is that
+candidate whole, and its edges all lie in segment 0 of the new origin
+because ``B`` is shorter than ``L``. Any other batch then also obeys the
+segment rule, and the edges that it cuts off start the next candidate.
+
 Tracking loop
 ~~~~~~~~~~~~~
 
@@ -145,12 +151,14 @@ with ``S = S(n-8)``:
 
     dT   = Tlast - S'.Tref
     A    = (dT * S.F[39:8]) mod 2^48
-    P(n) = (S'.P + A + floor(E * KP / 2^16)) mod 2^48
-    F(n) = (S'.F + sext(S'.R) + floor(E * KI / 2^24)) mod 2^40
-    R(n) = (S'.R + floor(E * KR / 2^32)) mod 2^32
+    P(n) = (S'.P + A - floor(E * KP / 2^16)) mod 2^48
+    F(n) = (S'.F + sext(S'.R) - floor(E * KI / 2^24)) mod 2^40
+    R(n) = (S'.R - floor(E * KR / 2^32)) mod 2^32
     Tref(n) = Tlast
 
-``floor`` of a signed product is an arithmetic shift. The phase advance
+``floor`` of a signed product is an arithmetic shift. A positive raw
+TIE means that the edge came after the NCO's transition, so every gain
+term is subtracted. The phase advance
 ``A`` uses the frequency that the batch read, eight batches old, so that
 the single-cycle update adds only finished products.
 
@@ -173,7 +181,9 @@ first edge time of the restart batch:
 **Accumulation.** Each edge adds ``r(i)`` to the sum and one to the count
 of segment ``s`` in the accumulating pair, in the bank of its slot group
 (even or odd slot). At a restart both pairs are emptied, the estimator
-stops, no profile applies, and pair 0 accumulates.
+stops, no profile applies (an unapplied one is dropped), and pair 0
+accumulates. The applied bank is kept, so the next profile is written
+into the other one. After a core reset bank 0 counts as applied.
 
 **Span ends.** At the first batch of a new span, in this order:
 

@@ -1,0 +1,30 @@
+// One-read one-write 128x64 register file with a registered read port
+module ssca_sram_2p_128x64 (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data
+);
+
+  logic [63:0] macro_rdata;
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (rd_en),
+    .raddr_in  (rd_addr),
+    .rdata_out (macro_rdata),
+    .wclk      (clk),
+    .wen_in    (wr_en),
+    .waddr_in  (wr_addr),
+    .wdata_in  (wr_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  always_ff @(posedge clk) begin
+    rd_data <= macro_rdata;
+  end
+
+endmodule

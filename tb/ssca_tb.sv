@@ -1,0 +1,1489 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of ssca
+module ssca_tb;
+
+  localparam logic [31:0] FILLER = 32'h8000_0000;
+
+  localparam int CASE_LINES_MAX = 65536;
+  localparam int TIE_VALUES_MAX = 262144;
+  localparam int SETUP_MAX = 256;
+  localparam int READS_MAX = 16384;
+  localparam int RECORD_EDGES = 2048;
+  localparam int RECORD_VALUES = 1024;
+  localparam int PRE_LINES = 384;
+
+  // Register map
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] SCRATCH = 16'h0004;
+  localparam logic [15:0] HSTATUS = 16'h0008;
+  localparam logic [15:0] CTRL = 16'h0100;
+  localparam logic [15:0] STATUS = 16'h0104;
+  localparam logic [15:0] FREQ_INIT = 16'h0108;
+  localparam logic [15:0] KP = 16'h010C;
+  localparam logic [15:0] KI = 16'h0110;
+  localparam logic [15:0] KR = 16'h0114;
+  localparam logic [15:0] SSC_CFG = 16'h0118;
+  localparam logic [15:0] WINDOW_BASE = 16'h011C;
+  localparam logic [15:0] REC_CTRL = 16'h0120;
+  localparam logic [15:0] REC_COUNT = 16'h0124;
+  localparam logic [15:0] ACCEPTED = 16'h0200;
+  localparam logic [15:0] REFUSED = 16'h0204;
+  localparam logic [15:0] LATE = 16'h0208;
+  localparam logic [15:0] TIMEOUT = 16'h020C;
+  localparam logic [15:0] SEQ_ERR = 16'h0210;
+  localparam logic [15:0] RESTARTS = 16'h0300;
+  localparam logic [15:0] PROFILES = 16'h0304;
+  localparam logic [15:0] PROFILE_SKIPS = 16'h0308;
+  localparam logic [15:0] TIE_COUNT = 16'h030C;
+  localparam logic [15:0] EDGE_RECORD = 16'h4000;
+  localparam logic [15:0] TIE_RECORD = 16'h8000;
+  localparam logic [15:0] PROFILE = 16'h9000;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  function automatic logic [15:0] lane_register(logic [15:0] base, int lane);
+    return base + 16'(32 * lane);
+  endfunction
+
+  // Run settings
+  localparam string TEST_NAMES [12] = '{"workload", "capacity", "ssc", "backpressure", "pattern", "gap", "lanes", "resets", "reset_min", "records", "ahb", "signal_loss"};
+  localparam int TEST_LIMITS_NS [12] = '{80_000, 40_000, 100_000, 300_000, 40_000, 100_000, 40_000, 60_000, 100_000, 100_000, 40_000, 60_000};
+
+  string test_name = "";
+  int test_number = -1;
+  int unsigned seed = 1;
+  int core_period_ps = 1111;
+  int rx_period_ps = 1666;
+  int hclk_period_ps = 4000;
+  bit clocks_on = 0;
+  realtime watchdog_ns = 0;
+  int error_count = 0;
+
+  // Pins
+  logic core_clk = 0;
+  logic hclk = 0;
+  logic core_rst_n = 0;
+  logic hresetn = 0;
+  logic rx_clock [4] = '{default: 0};
+  logic rx_reset_n [4] = '{default: 0};
+  logic rx_valid [4] = '{default: 0};
+  logic rx_polarity [4] = '{default: 0};
+  logic [21:0] rx_stamp [4] = '{default: 0};
+  logic [127:0] tie_data;
+  logic tie_valid;
+  logic tie_ready = 0;
+  logic hsel;
+  logic [15:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic [15:0] scan_out;
+
+  // Lane state, one entry a lane
+  int line [4] = '{default: 0};
+  bit rx_running [4] = '{default: 1};
+  bit pending_valid [4] = '{default: 0};
+  int sent_total [4] = '{default: 0};
+  int sent_settled [4] = '{default: 0};
+  bit settled [4] = '{default: 0};
+  int cursor [4] = '{default: 0};
+  bit traffic_on [4] = '{default: 0};
+  int traffic_density [4] = '{default: 100};
+  int window_shift [4] = '{default: 0};
+  bit from_case = 0;
+  int first_line = -PRE_LINES;
+  int window_at_line0 = 0;
+
+  // Case files
+  logic [31:0] meta [0:8];
+  logic [127:0] lanes_mem [0:CASE_LINES_MAX-1];
+  logic [31:0] tie_mem [0:TIE_VALUES_MAX-1];
+  logic [47:0] setup_mem [0:SETUP_MAX-1];
+  logic [47:0] reads_mem [0:READS_MAX-1];
+  string case_dir = "";
+  int case_lines = 0;
+  int lanes_listed = 0;
+  int lead_in = 0;
+  int first_valid_line = 0;
+  int last_valid_line = 0;
+
+  // TIE stream state
+  int ready_mode = READY_HIGH;
+  bit compare_values = 0;
+  int expected_values = 0;
+  int value_index = 0;
+  int values_since_reset = 0;
+  int quiet_cycles = 0;
+  int core_edges_low = 0;
+  int core_edges_high = 0;
+  int last_reset_length = 0;
+
+  // Throughput window
+  int measure_from_line = -1;
+  int measure_lines = 0;
+  longint measure_start_ps = -1;
+  longint measure_end_ps = -1;
+  longint measured_values = 0;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  // Reporting
+  int printed_errors = 0;
+  int value_mismatches = 0;
+
+  task automatic fail(string message);
+    error_count++;
+    printed_errors++;
+    if (printed_errors <= 40)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+  endtask
+
+  // A wrong loop state spoils every later value, so only the first few are shown
+  task automatic fail_value(string message);
+    value_mismatches++;
+    if (value_mismatches <= 8)
+      fail(message);
+    else
+      error_count++;
+  endtask
+
+  task automatic finish_run();
+    int total;
+
+    total = error_count + ahb_master.errors;
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", total);
+    $finish;
+  endtask
+
+  // Clocks
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #((core_period_ps / 2) / 1000.0);
+      core_clk = 1;
+      #((core_period_ps - core_period_ps / 2) / 1000.0);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #0.250;
+    forever begin
+      hclk = 1;
+      #((hclk_period_ps / 2) / 1000.0);
+      hclk = 0;
+      #((hclk_period_ps - hclk_period_ps / 2) / 1000.0);
+    end
+  end
+
+  // Lane records
+  function automatic logic [11:0] window_of(int lane, int n);
+    return 12'((window_at_line0 + n + window_shift[lane]) & 4095);
+  endfunction
+
+  function automatic logic [23:0] record_for(int lane, int n);
+    logic [23:0] idle;
+    logic [23:0] listed;
+    logic [9:0] place;
+
+    idle = {2'b00, window_of(lane, n), 10'd0};
+    if (from_case) begin
+      if (n < 0)
+        return idle;
+      while (cursor[lane] < lanes_listed && int'(lanes_mem[cursor[lane]][127:96]) < n)
+        cursor[lane]++;
+      if (cursor[lane] < lanes_listed && int'(lanes_mem[cursor[lane]][127:96]) == n) begin
+        listed = lanes_mem[cursor[lane]][24*lane +: 24];
+        if (listed[23])
+          return listed;
+      end
+      return idle;
+    end
+    if (!traffic_on[lane] || $urandom_range(99, 0) >= traffic_density[lane])
+      return idle;
+    place = 10'(lane * 256 + 120 + $urandom_range(15, 0));
+    return {1'b1, 1'(n ^ lane), window_of(lane, n), place};
+  endfunction
+
+  function automatic void present(int lane, int n);
+    logic [23:0] record;
+
+    record = record_for(lane, n);
+    rx_valid[lane] = record[23];
+    rx_polarity[lane] = record[22];
+    rx_stamp[lane] = record[21:0];
+    pending_valid[lane] = record[23];
+  endfunction
+
+  // Each lane presents its record at the falling edge, centred on the rising edge that samples it.
+  // A stopped clock still counts its lines, so a lane that restarts carries the sampler's window.
+  // The lanes sit a quarter period apart, so that a falling edge meets another lane's rising edge
+  // and the simulator has half as many time steps.
+  for (genvar l = 0; l < 4; l++) begin : lane
+    initial begin
+      int phase_ps;
+
+      wait (clocks_on);
+      phase_ps = 100 + (rx_period_ps * l + 2) / 4;
+      line[l] = first_line - 1;
+      present(l, first_line);
+      #(phase_ps / 1000.0);
+      forever begin
+        line[l]++;
+        if (rx_running[l]) begin
+          rx_clock[l] = 1;
+          if (pending_valid[l]) begin
+            sent_total[l]++;
+            if (settled[l])
+              sent_settled[l]++;
+          end
+        end
+        if (l == 0 && line[0] == measure_from_line) begin
+          measure_start_ps = now_ps();
+          measure_end_ps = measure_start_ps + longint'(measure_lines) * rx_period_ps;
+        end
+        #((rx_period_ps / 2) / 1000.0);
+        rx_clock[l] = 0;
+        present(l, line[l] + 1);
+        #((rx_period_ps - rx_period_ps / 2) / 1000.0);
+      end
+    end
+  end
+
+  // Design
+  ssca dut (
+    .rx_clk0(rx_clock[0]),
+    .rx_clk1(rx_clock[1]),
+    .rx_clk2(rx_clock[2]),
+    .rx_clk3(rx_clock[3]),
+    .rx0_rst_n(rx_reset_n[0]),
+    .rx1_rst_n(rx_reset_n[1]),
+    .rx2_rst_n(rx_reset_n[2]),
+    .rx3_rst_n(rx_reset_n[3]),
+    .rx0_valid(rx_valid[0]),
+    .rx1_valid(rx_valid[1]),
+    .rx2_valid(rx_valid[2]),
+    .rx3_valid(rx_valid[3]),
+    .rx0_polarity(rx_polarity[0]),
+    .rx1_polarity(rx_polarity[1]),
+    .rx2_polarity(rx_polarity[2]),
+    .rx3_polarity(rx_polarity[3]),
+    .rx0_stamp(rx_stamp[0]),
+    .rx1_stamp(rx_stamp[1]),
+    .rx2_stamp(rx_stamp[2]),
+    .rx3_stamp(rx_stamp[3]),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .tie_data(tie_data),
+    .tie_valid(tie_valid),
+    .tie_ready(tie_ready),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hreadyout),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+  ssca_tb_ahb ahb_master (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp)
+  );
+
+  // TIE stream
+  task automatic take_value(logic [31:0] value);
+    values_since_reset++;
+    if (!compare_values)
+      return;
+    if (value_index >= expected_values)
+      fail_value($sformatf("TIE value %0d is one too many: got 0x%08h", value_index, value));
+    else if (value !== tie_mem[value_index])
+      fail_value($sformatf("TIE value %0d: expected 0x%08h, got 0x%08h", value_index, tie_mem[value_index], value));
+    value_index++;
+  endtask
+
+  always @(posedge core_clk) begin
+    int count;
+    bit filler_seen;
+    logic [31:0] value;
+    longint now;
+
+    if (!core_rst_n) begin
+      core_edges_low++;
+      core_edges_high = 0;
+    end else begin
+      if (core_edges_low > 0)
+        last_reset_length = core_edges_low;
+      core_edges_low = 0;
+      core_edges_high++;
+    end
+
+    // The logic enters and leaves reset 2 or 3 edges after the pin
+    if ((!core_rst_n && core_edges_low > 4) || (core_rst_n && core_edges_high <= 4 && last_reset_length > 8))
+      if (tie_valid !== 1'b0)
+        fail("tie_valid is not low while the core is in reset");
+    if (core_rst_n && core_edges_high > 4 && $isunknown(tie_valid))
+      fail("tie_valid is unknown");
+
+    if (tie_valid === 1'b1 && tie_ready) begin
+      quiet_cycles = 0;
+      count = 0;
+      filler_seen = 0;
+      if ($isunknown(tie_data))
+        fail("tie_data is unknown in a transfer");
+      for (int i = 0; i < 4; i++) begin
+        value = tie_data[32*i +: 32];
+        if (value == FILLER) begin
+          filler_seen = 1;
+        end else begin
+          if (filler_seen)
+            fail($sformatf("TIE value after a filler code in beat 0x%032h", tie_data));
+          count++;
+          if (core_rst_n)
+            take_value(value);
+        end
+      end
+      if (count == 0)
+        fail("beat with filler codes only");
+      now = now_ps();
+      if (core_rst_n && measure_start_ps >= 0 && now > measure_start_ps && now <= measure_end_ps)
+        measured_values += count;
+    end else begin
+      quiet_cycles++;
+    end
+
+    case (ready_mode)
+      READY_HIGH: tie_ready <= 1'b1;
+      READY_LOW: tie_ready <= 1'b0;
+      default: tie_ready <= 1'($urandom_range(1, 0));
+    endcase
+  end
+
+  // Valid and data hold until the transfer
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+                   tie_valid && !tie_ready |=> tie_valid && $stable(tie_data))
+    else fail("tie_valid or tie_data changed before the beat was taken");
+
+  // Waits
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic hclk_cycles(int count);
+    repeat (count) ahb_master.step();
+  endtask
+
+  task automatic wait_line(int target);
+    wait (line[0] >= target);
+  endtask
+
+  task automatic wait_lines(int count);
+    wait_line(line[0] + count);
+  endtask
+
+  task automatic wait_lane_edge(int lane);
+    int target;
+
+    target = line[lane] + 1;
+    wait (line[lane] >= target);
+  endtask
+
+  // AHB accesses
+  function automatic bit is_hclk_register(logic [15:0] address);
+    return address == ID || address == SCRATCH || address == HSTATUS;
+  endfunction
+
+  task automatic check_wait_states(logic [15:0] address);
+    int waits;
+
+    waits = ahb_master.wait_states;
+    if (is_hclk_register(address) && waits != 0)
+      fail($sformatf("access to 0x%04h took %0d wait states, expected none", address, waits));
+    if (!is_hclk_register(address) && (waits < 3 || waits > 20))
+      fail($sformatf("access to 0x%04h took %0d wait states, outside 4 to 20 cycles", address, waits));
+  endtask
+
+  // Register operations, all performed by one process so that each call stays small
+  localparam int EXPECT_ANY = 0;
+  localparam int EXPECT_OKAY = 1;
+  localparam int EXPECT_VALUE = 2;
+  localparam int EXPECT_ERROR = 3;
+
+  bit op_busy = 0;
+  bit op_write = 0;
+  bit op_now = 0;
+  logic [15:0] op_address = 0;
+  logic [2:0] op_size = 3'd2;
+  logic [31:0] op_data = 0;
+  logic [31:0] op_mask = 0;
+  int op_expect = EXPECT_ANY;
+  logic [31:0] op_result = 0;
+  bit op_error = 0;
+
+  task automatic judge();
+    string access;
+
+    access = $sformatf("read of 0x%04h (size %0d)", op_address, op_size);
+    if (op_write)
+      access = $sformatf("write of 0x%08h to 0x%04h (size %0d)", op_data, op_address, op_size);
+    if (op_expect == EXPECT_ANY)
+      return;
+    if (op_expect == EXPECT_ERROR) begin
+      if (!op_error)
+        fail({access, " answered OKAY, expected ERROR"});
+      return;
+    end
+    if (op_error) begin
+      fail({access, " answered ERROR"});
+      return;
+    end
+    check_wait_states(op_address);
+    if (!op_write && $isunknown(op_result))
+      fail({access, " returned unknown bits"});
+    if (op_expect == EXPECT_VALUE && (op_result & op_mask) !== (op_data & op_mask))
+      fail($sformatf("%s: expected 0x%08h (mask 0x%08h), got 0x%08h", access, op_data, op_mask, op_result));
+  endtask
+
+  initial forever begin
+    wait (op_busy);
+    if (!op_now)
+      ahb_master.step();
+    ahb_master.access(op_write, op_address, op_size, op_write ? op_data : 32'h0, op_result, op_error);
+    if (ahb_master.stuck)
+      finish_run();
+    judge();
+    op_busy = 0;
+  end
+
+  task automatic register_op(bit write, logic [15:0] address, logic [31:0] data, int expect_kind,
+                             logic [31:0] mask = 32'hFFFF_FFFF, logic [2:0] size = 3'd2, bit now = 0);
+    op_write = write;
+    op_address = address;
+    op_data = data;
+    op_expect = expect_kind;
+    op_mask = mask;
+    op_size = size;
+    op_now = now;
+    op_busy = 1;
+    wait (!op_busy);
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data);
+    register_op(1, address, data, EXPECT_OKAY);
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] data);
+    register_op(0, address, 32'h0, EXPECT_OKAY);
+    data = op_result;
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    register_op(0, address, expected, EXPECT_VALUE, mask);
+  endtask
+
+  task automatic expect_error(bit write, logic [15:0] address, logic [2:0] size = 3'd2, logic [31:0] data = 32'h0);
+    register_op(write, address, data, EXPECT_ERROR, 32'hFFFF_FFFF, size);
+  endtask
+
+  // Unchecked access; with now set it starts in the current hclk cycle
+  task automatic raw_access(bit write, logic [15:0] address, logic [31:0] data, logic [2:0] size, bit now,
+                            output logic [31:0] read_data, output bit error);
+    register_op(write, address, data, EXPECT_ANY, 32'hFFFF_FFFF, size, now);
+    read_data = op_result;
+    error = op_error;
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+
+    for (int i = 0; i < 100; i++) begin
+      read_register(HSTATUS, data);
+      if (data[0])
+        return;
+    end
+    fail("HSTATUS.CORE_READY never set");
+    finish_run();
+  endtask
+
+  task automatic wait_estimator_idle();
+    logic [31:0] data;
+
+    for (int i = 0; i < 4000; i++) begin
+      read_register(STATUS, data);
+      if (!data[9])
+        return;
+    end
+    fail("STATUS.ESTIMATOR_BUSY never cleared");
+  endtask
+
+  // Resets
+  task automatic new_epoch();
+    values_since_reset = 0;
+    for (int l = 0; l < 4; l++) begin
+      sent_total[l] = 0;
+      sent_settled[l] = 0;
+    end
+  endtask
+
+  task automatic power_up(bit release_lanes);
+    core_rst_n = 0;
+    hresetn = 0;
+    for (int l = 0; l < 4; l++)
+      rx_reset_n[l] = 0;
+    clocks_on = 1;
+    core_cycles(40);
+    if (release_lanes)
+      for (int l = 0; l < 4; l++)
+        rx_reset_n[l] = 1;
+    core_rst_n = 1;
+    new_epoch();
+    ahb_master.step();
+    hresetn = 1;
+    wait_core_ready();
+  endtask
+
+  task automatic settle_all(bit on);
+    for (int l = 0; l < 4; l++)
+      settled[l] = on;
+  endtask
+
+  task automatic core_reset(realtime low_ns);
+    settle_all(0);
+    core_rst_n = 0;
+    #(low_ns);
+    core_rst_n = 1;
+    new_epoch();
+  endtask
+
+  task automatic lane_reset(int lane, realtime low_ns);
+    rx_reset_n[lane] = 0;
+    #(low_ns);
+    rx_reset_n[lane] = 1;
+  endtask
+
+  // Returns as hresetn rises, so that the caller's next access is in the first cycle after it
+  task automatic hresetn_pulse(int cycles);
+    ahb_master.step();
+    hresetn = 0;
+    hclk_cycles(cycles);
+    hresetn = 1;
+  endtask
+
+  // Case files
+  task automatic load_case(string name);
+    case_dir = $sformatf("tests/cases/%s", name);
+    for (int i = 0; i < 9; i++)
+      meta[i] = 0;
+    $readmemh({case_dir, "/meta.hex"}, meta);
+    case_lines = int'(meta[0]);
+    expected_values = int'(meta[1]);
+    lead_in = int'(meta[6]);
+    lanes_listed = int'(meta[8]);
+    if (case_lines == 0 || meta[3] == 0) begin
+      fail($sformatf("case %s is missing or its meta.hex is empty", name));
+      finish_run();
+    end
+    if (lanes_listed > CASE_LINES_MAX || expected_values > TIE_VALUES_MAX || meta[2] > SETUP_MAX || meta[4] > READS_MAX) begin
+      fail($sformatf("case %s is larger than the bench's memories", name));
+      finish_run();
+    end
+    if (lanes_listed > 0)
+      $readmemh({case_dir, "/lanes.hex"}, lanes_mem, 0, lanes_listed - 1);
+    if (expected_values > 0)
+      $readmemh({case_dir, "/tie.hex"}, tie_mem, 0, expected_values - 1);
+    if (meta[2] > 0)
+      $readmemh({case_dir, "/setup.hex"}, setup_mem, 0, int'(meta[2]) - 1);
+    if (meta[4] > 0)
+      $readmemh({case_dir, "/reads.hex"}, reads_mem, 0, int'(meta[4]) - 1);
+
+    if (lanes_listed > 0) begin
+      first_valid_line = int'(lanes_mem[0][127:96]);
+      last_valid_line = int'(lanes_mem[lanes_listed - 1][127:96]);
+      for (int i = 1; i < lanes_listed; i++)
+        if (lanes_mem[i][127:96] <= lanes_mem[i - 1][127:96]) begin
+          fail($sformatf("lanes.hex line %0d is out of order", i));
+          finish_run();
+        end
+      if (last_valid_line >= case_lines || first_valid_line < lead_in) begin
+        fail("lanes.hex lists lines outside the case");
+        finish_run();
+      end
+    end
+    $display("case %s: %0d lines, %0d listed, %0d values, %0d setup writes, %0d reads, rx %0d ps",
+             name, case_lines, lanes_listed, expected_values, meta[2], meta[4], meta[3]);
+  endtask
+
+  task automatic case_start(string name);
+    load_case(name);
+    from_case = 1;
+    rx_period_ps = int'(meta[3]);
+    window_at_line0 = int'(meta[7]);
+    first_line = -PRE_LINES;
+    compare_values = 1;
+    value_index = 0;
+    power_up(1);
+    if (line[0] >= 0) begin
+      fail("bring-up ran past line 0 of the case");
+      finish_run();
+    end
+
+    wait_line(0);
+    for (int i = 0; i < int'(meta[2]); i++)
+      write_register(setup_mem[i][47:32], setup_mem[i][31:0]);
+    if (meta[5][0])
+      write_register(REC_CTRL, 32'h1);
+    if (line[0] >= lead_in - 32)
+      fail($sformatf("setup ended in line %0d, too close to the first edge in line %0d", line[0], lead_in));
+  endtask
+
+  task automatic case_end();
+    wait_line(case_lines + 512);
+    for (int i = 0; i < 20000 && value_index < expected_values; i++)
+      core_cycles(1);
+    wait (quiet_cycles >= 200);
+    if (value_index != expected_values)
+      fail($sformatf("%0d TIE values arrived, expected %0d", value_index, expected_values));
+  endtask
+
+  function automatic bit in_records(logic [15:0] address);
+    return address >= EDGE_RECORD && address < PROFILE;
+  endfunction
+
+  task automatic case_readback(bit include_records);
+    write_register(CTRL, 32'h0);
+    wait_estimator_idle();
+    for (int i = 0; i < int'(meta[4]); i++)
+      if (include_records || !in_records(reads_mem[i][47:32]))
+        expect_register(reads_mem[i][47:32], reads_mem[i][31:0]);
+  endtask
+
+  task automatic expect_no_refusal();
+    for (int l = 0; l < 4; l++)
+      expect_register(lane_register(REFUSED, l), 32'h0);
+  endtask
+
+  // Throughput over whole rx cycles of lane 0
+  task automatic measure_throughput(string figure);
+    int span;
+    real rate;
+
+    span = last_valid_line - first_valid_line - 80;
+    if (span < 4000) begin
+      fail($sformatf("case has %0d steady lines, fewer than the 4000 needed for %s", span, figure));
+      return;
+    end
+    measured_values = 0;
+    measure_lines = span;
+    measure_from_line = first_valid_line + 64;
+    wait_line(measure_from_line + span + 1);
+    rate = real'(measured_values) * 1000.0 / real'(measure_end_ps - measure_start_ps);
+    $display("%0d values over %0d rx cycles (%0d ps)", measured_values, span, measure_end_ps - measure_start_ps);
+    $display("FIGURE %s %0.4f", figure, rate);
+  endtask
+
+  // Generated traffic
+  task automatic traffic(bit on, int density = 100);
+    for (int l = 0; l < 4; l++) begin
+      traffic_on[l] = on;
+      traffic_density[l] = density;
+    end
+  endtask
+
+  task automatic generated_start(int window0, int period_ps);
+    from_case = 0;
+    compare_values = 0;
+    rx_period_ps = period_ps;
+    window_at_line0 = window0;
+    first_line = -PRE_LINES;
+  endtask
+
+  task automatic drain();
+    traffic(0);
+    ready_mode = READY_HIGH;
+    wait_lines(64);
+    wait (quiet_cycles >= 200);
+  endtask
+
+  // Every value accounted for since the last core reset
+  task automatic check_counts(string where, bit refusals_allowed = 0);
+    logic [31:0] accepted [4];
+    logic [31:0] refused;
+    logic [31:0] written;
+    longint sum;
+
+    sum = 0;
+    for (int l = 0; l < 4; l++) begin
+      read_register(lane_register(ACCEPTED, l), accepted[l]);
+      read_register(lane_register(REFUSED, l), refused);
+      sum += accepted[l];
+      if (accepted[l] > sent_total[l])
+        fail($sformatf("%s: lane %0d accepted %0d edges, only %0d sent", where, l, accepted[l], sent_total[l]));
+      if (accepted[l] < sent_settled[l])
+        fail($sformatf("%s: lane %0d accepted %0d edges, %0d sent while settled", where, l, accepted[l], sent_settled[l]));
+      if (!refusals_allowed && refused != 0)
+        fail($sformatf("%s: lane %0d refused %0d edges", where, l, refused));
+    end
+    read_register(TIE_COUNT, written);
+    if (sum != values_since_reset)
+      fail($sformatf("%s: %0d TIE values arrived, %0d edges accepted", where, values_since_reset, sum));
+    if (written != values_since_reset)
+      fail($sformatf("%s: TIE_COUNT is %0d, %0d values arrived", where, written, values_since_reset));
+    $display("%s: %0d values, accepted %0d %0d %0d %0d", where, values_since_reset,
+             accepted[0], accepted[1], accepted[2], accepted[3]);
+  endtask
+
+  task automatic generated_bring_up(logic [3:0] lanes);
+    power_up(1);
+    write_register(FREQ_INIT, 32'h0100_0000);
+    write_register(CTRL, {28'h0, lanes});
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    case_start("workload");
+    measure_throughput("sustained_gps");
+    case_end();
+    expect_no_refusal();
+    case_readback(0);
+  endtask
+
+  task automatic test_capacity();
+    case_start("capacity");
+    measure_throughput("capacity_gps");
+    case_end();
+    expect_no_refusal();
+    case_readback(1);
+  endtask
+
+  task automatic test_ssc();
+    logic [31:0] configured;
+
+    case_start("ssc");
+    case_end();
+    case_readback(1);
+
+    read_register(SSC_CFG, configured);
+    expect_error(1, SSC_CFG, 3'd2, {1'b0, 3'd4, 3'b0, 25'd8191});
+    expect_error(1, SSC_CFG, 3'd2, {1'b0, 3'd0, 3'b0, 25'(24'hFFFFFF + 8193)});
+    expect_error(1, SSC_CFG, 3'd2, {1'b0, 3'd1, 3'b0, 25'((24'hFFFFFF + 8193) / 2)});
+    expect_error(1, SSC_CFG, 3'd2, {1'b0, 3'd7, 3'b0, 25'd8192});
+    expect_error(1, SSC_CFG, 3'd2, {1'b0, 3'd0, 3'b0, 25'd65535});
+    expect_error(1, SSC_CFG, 3'd2, {1'b0, 3'd6, 3'b0, 25'(262145)});
+    expect_register(SSC_CFG, configured);
+
+    write_register(SSC_CFG, {1'b0, 3'd3, 3'b0, 25'd8192});
+    expect_register(SSC_CFG, {1'b0, 3'd3, 3'b0, 25'd8192});
+    write_register(SSC_CFG, {1'b0, 3'd0, 3'b0, 25'h100_0000});
+    expect_register(SSC_CFG, {1'b0, 3'd0, 3'b0, 25'h100_0000});
+    write_register(SSC_CFG, {1'b0, 3'd6, 3'b0, 25'd262144});
+    expect_register(SSC_CFG, {1'b0, 3'd6, 3'b0, 25'd262144});
+  endtask
+
+  task automatic test_backpressure();
+    int low_until;
+
+    case_start("sparse_slow");
+    ready_mode = READY_RANDOM;
+    wait_line(first_valid_line);
+    ready_mode = READY_LOW;
+    low_until = first_valid_line + (last_valid_line - first_valid_line) * 9 / 10;
+    wait_line(low_until);
+    ready_mode = READY_RANDOM;
+    case_end();
+    expect_no_refusal();
+    case_readback(1);
+  endtask
+
+  task automatic test_pattern();
+    case_start("sparse_burst");
+    case_end();
+    expect_no_refusal();
+    case_readback(1);
+  endtask
+
+  task automatic test_gap();
+    case_start("gap");
+    case_end();
+    case_readback(1);
+  endtask
+
+  task automatic test_lanes();
+    logic [31:0] late;
+
+    generated_start(100, 1666);
+    traffic(1);
+    generated_bring_up(4'b0111);
+    wait_lines(64);
+    for (int l = 0; l < 3; l++)
+      settled[l] = 1;
+    wait_lines(300);
+
+    // Lane 3 joins at full load
+    write_register(CTRL, 32'hF);
+    wait_lines(64);
+    settled[3] = 1;
+    wait_lines(300);
+    expect_register(STATUS, 32'h0000_000F, 32'h0000_00FF);
+    expect_no_refusal();
+
+    // Lane 1 leaves when its clock stops
+    settled[1] = 0;
+    wait_lines(16);
+    rx_running[1] = 0;
+    wait_lines(200);
+    expect_register(STATUS, 32'h0000_002D, 32'h0000_00FF);
+    expect_register(lane_register(TIMEOUT, 1), 32'h1);
+    for (int l = 0; l < 4; l++)
+      if (l != 1)
+        expect_register(lane_register(TIMEOUT, l), 32'h0);
+    expect_no_refusal();
+
+    // Lane 1 comes back and joins again
+    rx_running[1] = 1;
+    wait_lines(64);
+    settled[1] = 1;
+    wait_lines(300);
+    expect_register(STATUS, 32'h0000_002F, 32'h0000_00FF);
+    expect_register(lane_register(TIMEOUT, 1), 32'h1);
+    expect_register(lane_register(SEQ_ERR, 1), 32'h1);
+    write_register(STATUS, 32'h0000_0020);
+    expect_register(STATUS, 32'h0000_000F, 32'h0000_00FF);
+
+    drain();
+    for (int l = 0; l < 4; l++) begin
+      read_register(lane_register(LATE, l), late);
+      if (late > ((l == 1 || l == 3) ? 8 : 0))
+        fail($sformatf("lane %0d has %0d late records", l, late));
+      if (l != 1)
+        expect_register(lane_register(SEQ_ERR, l), 32'h0);
+    end
+    check_counts("lanes");
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] accepted_before;
+    bit error;
+
+    // Lanes leave reset on both sides of the 4095-to-0 window wrap
+    generated_start(4090, 1666);
+    traffic(1);
+    power_up(0);
+    write_register(FREQ_INIT, 32'h0100_0000);
+    write_register(CTRL, 32'hF);
+    if (line[0] >= 0)
+      fail("bring-up ran past line 0");
+    for (int l = 0; l < 4; l++) begin
+      wait_line(3 * l);
+      rx_reset_n[l] = 1;
+    end
+    wait_lines(64);
+    settle_all(1);
+    expect_register(STATUS, 32'h0000_000F, 32'h0000_00FF);
+
+    // Lane 2 alone, after more than 4096 windows
+    wait_line(4200);
+    read_register(lane_register(ACCEPTED, 2), accepted_before);
+    settled[2] = 0;
+    wait_lines(16);
+    lane_reset(2, 10 * rx_period_ps / 1000.0);
+    wait_lines(64);
+    settled[2] = 1;
+    wait_lines(300);
+    read_register(lane_register(ACCEPTED, 2), data);
+    if (data < accepted_before + 250)
+      fail($sformatf("lane 2 accepted %0d edges in 300 windows after its reset", data - accepted_before));
+    read_register(lane_register(LATE, 2), data);
+    if (data > 8)
+      fail($sformatf("lane 2 has %0d late records after its reset", data));
+    expect_register(STATUS, 32'h0000_000F, 32'h0000_00FF);
+
+    // Every other lane alone
+    for (int l = 0; l < 4; l++)
+      if (l != 2) begin
+        settled[l] = 0;
+        wait_lines(16);
+        lane_reset(l, 10 * rx_period_ps / 1000.0);
+        wait_lines(64);
+        settled[l] = 1;
+        wait_lines(100);
+      end
+    expect_register(STATUS, 32'h0000_000F, 32'h0000_00FF);
+    for (int l = 0; l < 4; l++)
+      expect_register(lane_register(TIMEOUT, l), 32'h0);
+    drain();
+    check_counts("lane resets");
+
+    // hresetn alone, with a core write in flight
+    traffic(1);
+    wait_lines(100);
+    fork
+      raw_access(1, KP, 32'h0000_1234, 3'd2, 0, data, error);
+      begin
+        hclk_cycles(3);
+        hresetn = 0;
+      end
+    join
+    hresetn = 0;
+    hclk_cycles(2);
+    hresetn = 1;
+    raw_access(0, SCRATCH, 32'h0, 3'd2, 1, data, error);
+    if (error || data !== 32'h0)
+      fail($sformatf("SCRATCH read in the first cycle after hresetn: error %0d, data 0x%08h", error, data));
+    wait_core_ready();
+    read_register(KP, data);
+    if (data !== 32'h0300 && data !== 32'h1234)
+      fail($sformatf("KP written across hresetn reads 0x%08h", data));
+
+    hresetn_pulse(2);
+    raw_access(1, SCRATCH, 32'hA5C3_0F96, 3'd2, 1, data, error);
+    if (error)
+      fail("SCRATCH write in the first cycle after hresetn answered ERROR");
+    expect_register(SCRATCH, 32'hA5C3_0F96);
+    wait_core_ready();
+    drain();
+    check_counts("hresetn");
+
+    // core_rst_n alone, in mid-traffic
+    traffic(1);
+    wait_lines(200);
+    settle_all(0);
+    core_rst_n = 0;
+    core_cycles(24);
+    expect_register(HSTATUS, 32'h0, 32'h1);
+    expect_error(0, CTRL);
+    wait (core_edges_low >= 60);
+    ahb_master.step();
+    core_rst_n = 1;
+    new_epoch();
+    raw_access(0, CTRL, 32'h0, 3'd2, 1, data, error);
+    if (!error && data !== 32'h0)
+      fail($sformatf("CTRL read in the first cycle after core reset: 0x%08h", data));
+    wait_core_ready();
+    expect_register(CTRL, 32'h0);
+    expect_register(STATUS, 32'h0);
+    expect_register(REC_CTRL, 32'h0);
+    expect_register(TIE_COUNT, 32'h0);
+    expect_register(RESTARTS, 32'h0);
+    expect_register(FREQ_INIT, 32'h0200_0000);
+    for (int l = 0; l < 4; l++)
+      expect_register(lane_register(ACCEPTED, l), 32'h0);
+
+    // hresetn while the core is in reset
+    core_rst_n = 0;
+    core_cycles(10);
+    hresetn_pulse(2);
+    raw_access(1, SCRATCH, 32'h1357_9BDF, 3'd2, 1, data, error);
+    if (error)
+      fail("SCRATCH write after hresetn, core in reset, answered ERROR");
+    expect_register(SCRATCH, 32'h1357_9BDF);
+    expect_register(HSTATUS, 32'h0);
+    expect_error(0, CTRL);
+    expect_error(1, KP, 3'd2, 32'h55);
+    wait (core_edges_low >= 40);
+    core_rst_n = 1;
+    new_epoch();
+    wait_core_ready();
+    expect_register(KP, 32'h0300);
+
+    // Traffic again after the resets
+    write_register(FREQ_INIT, 32'h0100_0000);
+    write_register(CTRL, 32'hF);
+    wait_lines(64);
+    settle_all(1);
+    wait_lines(300);
+    drain();
+    check_counts("core reset");
+  endtask
+
+  // Minimum-length resets, their starts swept across a record's path through the lane FIFO
+  task automatic test_reset_min();
+    realtime lane_low_ns;
+    realtime core_low_ns;
+    realtime start_ns [5];
+    logic [31:0] data;
+    bit error;
+
+    generated_start($urandom_range(4095, 0), 1666);
+    for (int l = 0; l < 4; l++) begin
+      traffic_on[l] = 1;
+      traffic_density[l] = $urandom_range(100, 60);
+    end
+    generated_bring_up(4'hF);
+    wait_lines(64);
+    settle_all(1);
+    lane_low_ns = 8 * rx_period_ps / 1000.0;
+    core_low_ns = 32 * core_period_ps / 1000.0;
+
+    // Each lane reset alone, started in consecutive core cycles after a record
+    for (int l = 0; l < 4; l++)
+      for (int step = 0; step < 8; step++) begin
+        settled[l] = 0;
+        wait_lines(16);
+        wait_lane_edge(l);
+        #((step * core_period_ps + $urandom_range(core_period_ps - 1, 0)) / 1000.0);
+        lane_reset(l, lane_low_ns);
+        wait_lines(48);
+        settled[l] = 1;
+        wait_lines(16);
+      end
+    drain();
+    check_counts("minimum lane resets");
+    for (int l = 0; l < 4; l++)
+      expect_register(lane_register(TIMEOUT, l), 32'h0);
+
+    // Core reset alone, swept the same way
+    for (int step = 0; step < 8; step++) begin
+      traffic(1, $urandom_range(100, 60));
+      wait_lines(40);
+      wait_lane_edge(step % 4);
+      #((step * core_period_ps + $urandom_range(core_period_ps - 1, 0)) / 1000.0);
+      core_reset(core_low_ns);
+      wait_core_ready();
+      expect_register(CTRL, 32'h0);
+      expect_register(TIE_COUNT, 32'h0);
+      write_register(FREQ_INIT, 32'h0100_0000);
+      write_register(CTRL, 32'hF);
+      wait_lines(48);
+      settle_all(1);
+      wait_lines(64);
+      drain();
+      check_counts($sformatf("minimum core reset %0d", step));
+    end
+
+    // All resets together
+    for (int round = 0; round < 3; round++) begin
+      traffic(1, $urandom_range(100, 60));
+      wait_lines(40 + $urandom_range(15, 0));
+      settle_all(0);
+      for (int i = 0; i < 5; i++)
+        start_ns[i] = $urandom_range(3000, 0) / 1000.0;
+      fork
+        begin
+          #(start_ns[4]);
+          core_reset(core_low_ns);
+        end
+        begin
+          #(start_ns[0]);
+          lane_reset(0, lane_low_ns);
+        end
+        begin
+          #(start_ns[1]);
+          lane_reset(1, lane_low_ns);
+        end
+        begin
+          #(start_ns[2]);
+          lane_reset(2, lane_low_ns);
+        end
+        begin
+          #(start_ns[3]);
+          lane_reset(3, lane_low_ns);
+        end
+        begin
+          #($urandom_range(3000, 0) / 1000.0);
+          hresetn_pulse(2);
+        end
+      join
+      ahb_master.step();
+      raw_access(1, SCRATCH, 32'(round + 1), 3'd2, 1, data, error);
+      if (error)
+        fail("SCRATCH write after the joint reset answered ERROR");
+      expect_register(SCRATCH, 32'(round + 1));
+      wait_core_ready();
+      expect_register(CTRL, 32'h0);
+      write_register(FREQ_INIT, 32'h0100_0000);
+      write_register(CTRL, 32'hF);
+      wait_lines(48);
+      settle_all(1);
+      wait_lines(64);
+      drain();
+      check_counts($sformatf("joint reset %0d", round));
+    end
+
+    // hresetn alone, access in its first cycle
+    traffic(1);
+    hresetn_pulse(2);
+    raw_access(0, SCRATCH, 32'h0, 3'd2, 1, data, error);
+    if (error || data !== 32'h0)
+      fail($sformatf("SCRATCH after hresetn: error %0d, data 0x%08h", error, data));
+    wait_core_ready();
+    wait_lines(100);
+    drain();
+    check_counts("minimum hresetn");
+  endtask
+
+  task automatic test_records();
+    logic [31:0] data;
+    logic [31:0] word;
+    int edge_window [RECORD_EDGES];
+    int edge_place [RECORD_EDGES];
+    int edge_lane [RECORD_EDGES];
+    int edge_polarity [RECORD_EDGES];
+    int edges;
+    int samples [$];
+
+    case_start("workload");
+    if (!meta[5][0])
+      fail("the workload case does not arm the records");
+    expect_register(REC_CTRL, 32'h0000_0100);
+    expect_register(REC_COUNT, 32'h0);
+    expect_error(0, EDGE_RECORD);
+    expect_error(0, TIE_RECORD);
+    write_register(REC_CTRL, 32'h1);
+    expect_register(REC_CTRL, 32'h0000_0100);
+
+    wait_line(first_valid_line + 64);
+    read_register(REC_CTRL, data);
+    if (data !== 32'h0000_0200)
+      fail($sformatf("REC_CTRL while capturing: 0x%08h", data));
+    expect_error(0, EDGE_RECORD + 16'h8);
+    expect_error(0, TIE_RECORD + 16'h4);
+    read_register(REC_COUNT, data);
+    if (data[11:0] == 0 || data[11:0] >= RECORD_EDGES || data[27:16] > data[11:0])
+      fail($sformatf("REC_COUNT while capturing: 0x%08h", data));
+
+    wait_line(first_valid_line + 1024);
+    expect_register(REC_CTRL, 32'h0000_0300);
+    expect_register(REC_COUNT, 32'h0400_0800);
+
+    // Edge k in merge order, by place and then lane within a window
+    edges = 0;
+    for (int i = 0; i < lanes_listed && edges < RECORD_EDGES; i++) begin
+      int first;
+
+      first = edges;
+      for (int l = 0; l < 4 && edges < RECORD_EDGES; l++) begin
+        word = 32'(lanes_mem[i][24*l +: 24]);
+        if (word[23]) begin
+          int k;
+
+          k = edges;
+          while (k > first && edge_place[k - 1] > int'(word[9:0])) begin
+            edge_window[k] = edge_window[k - 1];
+            edge_place[k] = edge_place[k - 1];
+            edge_lane[k] = edge_lane[k - 1];
+            edge_polarity[k] = edge_polarity[k - 1];
+            k--;
+          end
+          edge_window[k] = int'(word[21:10]);
+          edge_place[k] = int'(word[9:0]);
+          edge_lane[k] = l;
+          edge_polarity[k] = int'(word[22]);
+          edges++;
+        end
+      end
+    end
+
+    // Entry k of both records belongs to the k-th edge
+    samples = '{0, 1, 2, 3, 4, 5, 6, 7, 255, 256, 511, 512, 1000, 1022, 1023, 1024, 1500, 2046, 2047};
+    foreach (samples[i]) begin
+      read_register(EDGE_RECORD + 16'(8 * samples[i]), data);
+      if (int'(data[21:10]) != edge_window[samples[i]] || int'(data[9:0]) != edge_place[samples[i]])
+        fail($sformatf("edge record %0d time 0x%08h, expected window %0d place %0d", samples[i], data,
+                       edge_window[samples[i]], edge_place[samples[i]]));
+      read_register(EDGE_RECORD + 16'(8 * samples[i] + 4), data);
+      if (int'(data[18:17]) != edge_lane[samples[i]] || int'(data[16]) != edge_polarity[samples[i]])
+        fail($sformatf("edge record %0d word 1 0x%08h, expected lane %0d polarity %0d", samples[i], data,
+                       edge_lane[samples[i]], edge_polarity[samples[i]]));
+      if (samples[i] < RECORD_VALUES)
+        expect_register(TIE_RECORD + 16'(4 * samples[i]), tie_mem[samples[i]]);
+    end
+
+    case_end();
+    case_readback(1);
+    write_register(REC_CTRL, 32'h1);
+    expect_register(REC_CTRL, 32'h0000_0100);
+    expect_register(REC_COUNT, 32'h0);
+    expect_error(0, EDGE_RECORD);
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [15:0] unmapped [$];
+    bit error;
+
+    generated_start(0, 1666);
+    power_up(1);
+
+    // Reset values
+    expect_register(ID, 32'h5CA0_0004);
+    expect_register(SCRATCH, 32'h0);
+    expect_register(HSTATUS, 32'h1);
+    expect_register(CTRL, 32'h0);
+    expect_register(STATUS, 32'h0);
+    expect_register(FREQ_INIT, 32'h0200_0000);
+    expect_register(KP, 32'h0000_0300);
+    expect_register(KI, 32'h0000_0200);
+    expect_register(KR, 32'h0000_0100);
+    expect_register(SSC_CFG, 32'h0002_3800);
+    expect_register(WINDOW_BASE, 32'h0);
+    expect_register(REC_CTRL, 32'h0);
+    expect_register(REC_COUNT, 32'h0);
+    for (int l = 0; l < 4; l++)
+      for (int offset = 0; offset < 5; offset++)
+        expect_register(lane_register(ACCEPTED + 16'(4 * offset), l), 32'h0);
+    expect_register(RESTARTS, 32'h0);
+    expect_register(PROFILES, 32'h0);
+    expect_register(PROFILE_SKIPS, 32'h0);
+    expect_register(TIE_COUNT, 32'h0);
+    expect_register(EDGE_RECORD, 32'h0);
+    expect_register(EDGE_RECORD + 16'h3FFC, 32'h0);
+    expect_register(TIE_RECORD + 16'h0FFC, 32'h0);
+    expect_register(PROFILE, 32'h0);
+    expect_register(PROFILE + 16'h07FC, 32'h0);
+
+    // Writable fields
+    write_register(SCRATCH, 32'hFFFF_FFFF);
+    expect_register(SCRATCH, 32'hFFFF_FFFF);
+    write_register(SCRATCH, 32'h0123_4567);
+    expect_register(SCRATCH, 32'h0123_4567);
+    write_register(FREQ_INIT, 32'hFFFF_FFFF);
+    expect_register(FREQ_INIT, 32'hFFFF_FFFF);
+    write_register(KP, 32'hFFFF_FFFF);
+    expect_register(KP, 32'h0000_FFFF);
+    write_register(KI, 32'hFFFF_5A5A);
+    expect_register(KI, 32'h0000_5A5A);
+    write_register(KR, 32'hFFFF_A5A5);
+    expect_register(KR, 32'h0000_A5A5);
+    write_register(WINDOW_BASE, 32'hFFFF_FFFF);
+    expect_register(WINDOW_BASE, 32'h03FF_FFFF);
+    write_register(SSC_CFG, 32'hEE00_2000);
+    expect_register(SSC_CFG, 32'h6000_2000);
+    write_register(CTRL, 32'hFFFF_FEF0);
+    expect_register(CTRL, 32'h0);
+    write_register(REC_CTRL, 32'hFFFF_FF00);
+    expect_register(REC_CTRL, 32'h0);
+    write_register(FREQ_INIT, 32'h0100_0000);
+    write_register(KP, 32'h0000_0300);
+    write_register(KI, 32'h0000_0200);
+    write_register(KR, 32'h0000_0100);
+    write_register(WINDOW_BASE, 32'h0);
+    write_register(SSC_CFG, 32'h0002_3800);
+
+    // Read-only registers and windows
+    expect_error(1, ID, 3'd2, 32'h0);
+    expect_register(ID, 32'h5CA0_0004);
+    expect_error(1, HSTATUS, 3'd2, 32'h0);
+    expect_error(1, REC_COUNT, 3'd2, 32'hFFFF_FFFF);
+    expect_error(1, EDGE_RECORD, 3'd2, 32'h1);
+    expect_error(1, TIE_RECORD + 16'h0FFC, 3'd2, 32'h1);
+    expect_error(1, PROFILE, 3'd2, 32'h1);
+
+    // Unmapped and unaligned addresses
+    unmapped = '{16'h000C, 16'h00FC, 16'h0128, 16'h01FC, 16'h0214, 16'h021C, 16'h0274, 16'h0280,
+                 16'h0310, 16'h03FC, 16'h3FFC, 16'h9800, 16'hA000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i]);
+      expect_error(1, unmapped[i], 3'd2, 32'hFFFF_FFFF);
+    end
+    expect_error(0, 16'h0001);
+    expect_error(1, 16'h0006, 3'd2, 32'h1);
+    expect_error(0, 16'h0102);
+    expect_error(1, 16'h010F, 3'd2, 32'h1);
+    expect_error(0, 16'h4003);
+
+    // Narrow writes and reads
+    expect_error(1, SCRATCH, 3'd0, 32'hFFFF_FFFF);
+    expect_error(1, SCRATCH, 3'd1, 32'hFFFF_FFFF);
+    expect_error(1, KP, 3'd0, 32'hFFFF_FFFF);
+    expect_error(1, KP, 3'd1, 32'hFFFF_FFFF);
+    expect_register(SCRATCH, 32'h0123_4567);
+    expect_register(KP, 32'h0000_0300);
+    register_op(0, SCRATCH, 32'h0123_4567, EXPECT_VALUE, 32'hFFFF_FFFF, 3'd0);
+    register_op(0, KI, 32'h0000_0200, EXPECT_VALUE, 32'hFFFF_FFFF, 3'd1);
+
+    // Records armed with no traffic
+    write_register(REC_CTRL, 32'h1);
+    expect_register(REC_CTRL, 32'h0000_0100);
+    expect_error(0, EDGE_RECORD);
+    expect_error(0, TIE_RECORD);
+
+    // Traffic fills the counters
+    traffic(1);
+    write_register(CTRL, 32'hF);
+    wait_lines(200);
+    expect_error(0, PROFILE);
+    read_register(RESTARTS, data);
+    if (data != 1)
+      fail($sformatf("RESTARTS after the first join is %0d", data));
+    write_register(CTRL, 32'h10F);
+    expect_register(CTRL, 32'hF);
+    wait_lines(20);
+    expect_register(RESTARTS, 32'h2);
+
+    ready_mode = READY_LOW;
+    wait_lines(100);
+    ready_mode = READY_HIGH;
+    rx_running[2] = 0;
+    wait_lines(20);
+    rx_running[2] = 1;
+    window_shift[3] = -3;
+    wait_lines(1);
+    window_shift[3] = 0;
+    wait_lines(100);
+    traffic(0);
+    wait_lines(64);
+
+    read_register(STATUS, data);
+    if (data[6] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h: TIMED_OUT of lane 2 not set", data));
+    write_register(STATUS, 32'hFFFF_FFBF);
+    expect_register(STATUS, 32'h0000_0040, 32'h0000_0040);
+    write_register(STATUS, 32'h0000_0040);
+    expect_register(STATUS, 32'h0000_0000, 32'h0000_00F0);
+
+    for (int l = 0; l < 4; l++) begin
+      read_register(lane_register(ACCEPTED, l), data);
+      if (data == 0)
+        fail($sformatf("lane %0d accepted nothing", l));
+      read_register(lane_register(REFUSED, l), data);
+      if (data == 0)
+        fail($sformatf("lane %0d refused nothing with tie_ready low", l));
+    end
+    read_register(lane_register(TIMEOUT, 2), data);
+    if (data == 0)
+      fail("lane 2 left without a TIMEOUT count");
+    read_register(lane_register(SEQ_ERR, 2), data);
+    if (data == 0)
+      fail("lane 2 skipped windows without a SEQ_ERR count");
+    read_register(lane_register(LATE, 3), data);
+    if (data == 0)
+      fail("lane 3 sent an old window without a LATE count");
+    read_register(lane_register(SEQ_ERR, 3), data);
+    if (data == 0)
+      fail("lane 3 went back in windows without a SEQ_ERR count");
+    read_register(TIE_COUNT, data);
+    if (data == 0)
+      fail("TIE_COUNT is 0 after traffic");
+
+    // Counters clear on any write
+    for (int l = 0; l < 4; l++)
+      for (int offset = 0; offset < 5; offset++) begin
+        write_register(lane_register(ACCEPTED + 16'(4 * offset), l), 32'hFFFF_FFFF);
+        expect_register(lane_register(ACCEPTED + 16'(4 * offset), l), 32'h0);
+      end
+    for (int offset = 0; offset < 4; offset++) begin
+      write_register(RESTARTS + 16'(4 * offset), 32'h1234_5678);
+      expect_register(RESTARTS + 16'(4 * offset), 32'h0);
+    end
+
+    // Profile window with every lane disabled
+    write_register(CTRL, 32'h0);
+    wait_estimator_idle();
+    read_register(PROFILE, data);
+    write_register(CTRL, 32'h1);
+    expect_error(0, PROFILE + 16'h0400);
+    write_register(CTRL, 32'h0);
+  endtask
+
+  // Loss of signal: records go on with no edge for more than 2^24 ticks
+  task automatic test_signal_loss();
+    logic [31:0] data;
+
+    generated_start(2000, 1666);
+    traffic(1);
+    generated_bring_up(4'hF);
+    wait_lines(64);
+    settle_all(1);
+    wait_lines(300);
+    expect_register(RESTARTS, 32'h1);
+    expect_register(STATUS, 32'h0000_040F, 32'h0000_04FF);
+
+    traffic(0);
+    wait_lines(16384 + 64);
+    traffic(1);
+    wait_lines(300);
+    expect_register(RESTARTS, 32'h2);
+    expect_register(STATUS, 32'h0000_040F, 32'h0000_04FF);
+    write_register(CTRL, 32'h10F);
+    wait_lines(20);
+    expect_register(RESTARTS, 32'h3);
+    drain();
+    check_counts("signal loss");
+    for (int l = 0; l < 4; l++) begin
+      expect_register(lane_register(TIMEOUT, l), 32'h0);
+      expect_register(lane_register(LATE, l), 32'h0);
+    end
+    read_register(STATUS, data);
+    if (data[7:4] != 0)
+      fail($sformatf("STATUS 0x%08h shows a timeout", data));
+  endtask
+
+  // Main
+  initial begin
+    real period_ns;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_period_ps = int'(period_ns * 1000.0);
+    $display("test %s, seed %0d, core period %0d ps", test_name, seed, core_period_ps);
+
+    foreach (TEST_NAMES[i])
+      if (TEST_NAMES[i] == test_name) begin
+        test_number = i;
+        watchdog_ns = TEST_LIMITS_NS[i];
+      end
+    if (test_number < 0) begin
+      fail({"unknown test ", test_name});
+      finish_run();
+    end
+  end
+
+  // Each test runs in its own process, which keeps the generated code of each small
+  initial begin wait (test_number == 0); test_workload(); finish_run(); end
+  initial begin wait (test_number == 1); test_capacity(); finish_run(); end
+  initial begin wait (test_number == 2); test_ssc(); finish_run(); end
+  initial begin wait (test_number == 3); test_backpressure(); finish_run(); end
+  initial begin wait (test_number == 4); test_pattern(); finish_run(); end
+  initial begin wait (test_number == 5); test_gap(); finish_run(); end
+  initial begin wait (test_number == 6); test_lanes(); finish_run(); end
+  initial begin wait (test_number == 7); test_resets(); finish_run(); end
+  initial begin wait (test_number == 8); test_reset_min(); finish_run(); end
+  initial begin wait (test_number == 9); test_records(); finish_run(); end
+  initial begin wait (test_number == 10); test_ahb(); finish_run(); end
+  initial begin wait (test_number == 11); test_signal_loss(); finish_run(); end
+
+  // Watchdog
+  initial begin
+    wait (watchdog_ns > 0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running", test_name));
+    finish_run();
+  end
+
+endmodule
