@@ -149,9 +149,9 @@ queue has room for all of them. Otherwise all of them are *refused*, and
 each lane's ``REFUSED`` counter counts its own edge. Every accepted edge
 yields exactly one TIE value, in edge order, unless a core reset comes
 first. With the lanes at 600 MHz and ``tie_ready`` high no edge is ever
-refused. The block accepts 3.6 G edges/s (four edges every core cycle)
-for as long as ``tie_ready`` is high and the edges of a core cycle lie in
-one SSC segment.
+refused. The block accepts 2.7 G edges/s (three edges every core
+cycle) for as long as ``tie_ready`` is high and no SSC segment boundary
+splits a batch.
 
 TIE stream
 ----------
@@ -219,8 +219,8 @@ cleared by any write.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5CA0_0004
-     - [31:8] 0x5CA000, [7:0] edge slots a core cycle (SLOTS)
+     - 0x5CA0_0003
+     - [31:8] 0x5CA000, [7:0] edge slots a core cycle (SLOTS, 3)
    * - 0x0004
      - ``SCRATCH``
      - RW

@@ -69,7 +69,7 @@ class Case:
 
 # Case builders
 
-def build_workload(rng):
+def build_workload(rng, slots):
     seg_len = 16384
     registers = model.Registers(freq_init=UI_256, ssc_cfg=ssc_cfg(seg_len, 2), window_base=0x12345,
                                 lane_enable=0xF, **GAINS)
@@ -91,13 +91,16 @@ def build_workload(rng):
     return case
 
 
-def build_capacity(rng):
+def build_capacity(rng, slots):
     registers = model.Registers(freq_init=UI_256, ssc_cfg=ssc_cfg(1 << 20, 0), window_base=0x2A0,
                                 lane_enable=0xF, **GAINS)
     case = Case("capacity", 1111, registers, first_window=0)
+
+    # One edge a slot in every window, so that the core alone sets the rate
+    lanes = min(slots, model.LANES)
     for window in range(4096):
-        for lane in range(model.LANES):
-            case.add(window, lane, lane * 256 + 64 + rng.randint(-2, 2), rng.getrandbits(1))
+        for lane in range(lanes):
+            case.add(window, lane, lane * 1024 // lanes + 64 + rng.randint(-2, 2), rng.getrandbits(1))
 
     case.edge_entries = list(range(4)) + list(range(2044, 2048))
     case.tie_entries = list(range(4)) + list(range(1020, 1024))
@@ -105,7 +108,7 @@ def build_capacity(rng):
     return case
 
 
-def build_ssc(rng):
+def build_ssc(rng, slots):
     seg_len = 8192
     registers = model.Registers(freq_init=UI_256, ssc_cfg=ssc_cfg(seg_len, 3), window_base=0x3F00,
                                 lane_enable=0x5, **GAINS)
@@ -133,7 +136,7 @@ def build_ssc(rng):
     return case
 
 
-def build_sparse_burst(rng):
+def build_sparse_burst(rng, slots):
     registers = model.Registers(freq_init=1 << 26, ssc_cfg=ssc_cfg(8192, 3), window_base=0x155,
                                 lane_enable=0xF, **RESET_GAINS)
     case = Case("sparse_burst", 1666, registers, first_window=3000)
@@ -162,13 +165,16 @@ def build_sparse_burst(rng):
     return case
 
 
-def build_gap(rng):
+def build_gap(rng, slots):
     stretch = 256
     registers = model.Registers(freq_init=UI_256, ssc_cfg=ssc_cfg(1 << 20, 0), window_base=(1 << 26) - 1,
                                 lane_enable=0xF, **GAINS)
 
-    # Times wrap past 2^48 in window 32 of the first stretch
-    case = Case("gap", 1111, registers, first_window=4096 - LEAD_IN - 32)
+    # Times wrap past 2^48 in window 32 of the first stretch. Four edges a window
+    # need the core's full rate, which three slots don't give, so the lanes then
+    # run at their own 600 MHz.
+    rx_period = 1111 if slots >= 4 else 1666
+    case = Case("gap", rx_period, registers, first_window=4096 - LEAD_IN - 32)
 
     def full_rate(start):
         for window in range(start, start + stretch):
@@ -190,7 +196,7 @@ def build_gap(rng):
     return case
 
 
-def build_sparse_slow(rng):
+def build_sparse_slow(rng, slots):
     registers = model.Registers(freq_init=UI_256, ssc_cfg=ssc_cfg(1 << 24, 0), window_base=0x3000,
                                 lane_enable=0xF, **RESET_GAINS)
     case = Case("sparse_slow", 1666, registers, first_window=100)
@@ -305,11 +311,11 @@ def write_case(case, folder, slots):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parents[1] / "tests" / "cases")
-    parser.add_argument("--slots", type=int, choices=(3, 4, 5), default=4)
+    parser.add_argument("--slots", type=int, choices=(3, 4, 5), default=3)
     arguments = parser.parse_args()
 
     for builder, seed in BUILDERS:
-        case = builder(random.Random(seed))
+        case = builder(random.Random(seed), arguments.slots)
         result, meta = write_case(case, arguments.out / case.name, arguments.slots)
         counters = result.counters
         print(f"{case.name:13s} lines {meta[0]:6d}  listed {meta[8]:6d}  ties {meta[1]:6d}  "

@@ -2,7 +2,7 @@
 `default_nettype none
 
 module ssca #(
-  parameter int SLOTS = 4
+  parameter int SLOTS = 3
 ) (
   input  logic         rx_clk0,
   input  logic         rx0_rst_n,

@@ -50,7 +50,7 @@ module ssca_tb;
 
   // Run settings
   localparam string TEST_NAMES [12] = '{"workload", "capacity", "ssc", "backpressure", "pattern", "gap", "lanes", "resets", "reset_min", "records", "ahb", "signal_loss"};
-  localparam int TEST_LIMITS_NS [12] = '{80_000, 40_000, 100_000, 300_000, 40_000, 100_000, 40_000, 60_000, 100_000, 100_000, 40_000, 60_000};
+  localparam int TEST_LIMITS_NS [12] = '{80_000, 40_000, 200_000, 300_000, 40_000, 100_000, 40_000, 60_000, 100_000, 100_000, 40_000, 60_000};
 
   string test_name = "";
   int test_number = -1;
@@ -90,12 +90,16 @@ module ssca_tb;
   int line [4] = '{default: 0};
   bit rx_running [4] = '{default: 1};
   bit pending_valid [4] = '{default: 0};
+  bit pending_late [4] = '{default: 0};
   int sent_total [4] = '{default: 0};
   int sent_settled [4] = '{default: 0};
+  int late_sent [4] = '{default: 0};
   bit settled [4] = '{default: 0};
   int cursor [4] = '{default: 0};
   bit traffic_on [4] = '{default: 0};
   int traffic_density [4] = '{default: 100};
+
+  // A negative shift is held for exactly one record, which then repeats a window already emitted
   int window_shift [4] = '{default: 0};
   bit from_case = 0;
   int first_line = -PRE_LINES;
@@ -120,6 +124,7 @@ module ssca_tb;
   int expected_values = 0;
   int value_index = 0;
   int values_since_reset = 0;
+  int restart_value_index = -1;
   int quiet_cycles = 0;
   int core_edges_low = 0;
   int core_edges_high = 0;
@@ -226,6 +231,7 @@ module ssca_tb;
     rx_polarity[lane] = record[22];
     rx_stamp[lane] = record[21:0];
     pending_valid[lane] = record[23];
+    pending_late[lane] = window_shift[lane] < 0;
   endfunction
 
   // Each lane presents its record at the falling edge, centred on the rising edge that samples it.
@@ -247,7 +253,9 @@ module ssca_tb;
           rx_clock[l] = 1;
           if (pending_valid[l]) begin
             sent_total[l]++;
-            if (settled[l])
+            if (pending_late[l])
+              late_sent[l]++;
+            else if (settled[l])
               sent_settled[l]++;
           end
         end
@@ -324,6 +332,9 @@ module ssca_tb;
 
   // TIE stream
   task automatic take_value(logic [31:0] value);
+    // The first edge of a restart batch has no offset from the new reference and no profile, so its value is 0
+    if (values_since_reset == restart_value_index && value !== 32'h0)
+      fail($sformatf("TIE value %0d opens a restart batch: expected 0, got 0x%08h", values_since_reset, value));
     values_since_reset++;
     if (!compare_values)
       return;
@@ -517,6 +528,16 @@ module ssca_tb;
     register_op(write, address, data, EXPECT_ERROR, 32'hFFFF_FFFF, size);
   endtask
 
+  // ID carries the edge slots a core cycle, 3 to 5
+  task automatic check_id();
+    logic [31:0] data;
+    bit error;
+
+    raw_access(0, ID, 32'h0, 3'd2, 0, data, error);
+    if (error || data[31:8] != 24'h5CA000 || data[7:0] < 8'd3 || data[7:0] > 8'd5)
+      fail($sformatf("ID read 0x%08x (error %0d), expected 0x5CA000 with SLOTS 3 to 5", data, error));
+  endtask
+
   // Unchecked access; with now set it starts in the current hclk cycle
   task automatic raw_access(bit write, logic [15:0] address, logic [31:0] data, logic [2:0] size, bit now,
                             output logic [31:0] read_data, output bit error);
@@ -525,13 +546,18 @@ module ssca_tb;
     error = op_error;
   endtask
 
+  // Each poll reads CTRL first. While HSTATUS.CORE_READY still reads 0 after it, that read must have answered ERROR.
   task automatic wait_core_ready();
     logic [31:0] data;
+    bit error;
 
     for (int i = 0; i < 100; i++) begin
+      raw_access(0, CTRL, 32'h0, 3'd2, 0, data, error);
       read_register(HSTATUS, data);
       if (data[0])
         return;
+      if (!error)
+        fail("CTRL read answered OKAY before HSTATUS.CORE_READY was set");
     end
     fail("HSTATUS.CORE_READY never set");
     finish_run();
@@ -549,12 +575,20 @@ module ssca_tb;
   endtask
 
   // Resets
-  task automatic new_epoch();
+  task automatic clear_tallies();
     values_since_reset = 0;
+    restart_value_index = -1;
     for (int l = 0; l < 4; l++) begin
       sent_total[l] = 0;
       sent_settled[l] = 0;
+      late_sent[l] = 0;
     end
+  endtask
+
+  // After a core reset the first value comes from the batch after the first join
+  task automatic new_epoch();
+    clear_tallies();
+    restart_value_index = 0;
   endtask
 
   task automatic power_up(bit release_lanes);
@@ -721,6 +755,23 @@ module ssca_tb;
     end
   endtask
 
+  // The record presented between two rising edges of the lane carries a window that many windows old
+  task automatic send_late_record(int lane, int age);
+    wait_lane_edge(lane);
+    window_shift[lane] = -age;
+    wait_lane_edge(lane);
+    window_shift[lane] = 0;
+  endtask
+
+  // Every RC counter, with the traffic drained so that no increment meets the write
+  task automatic clear_counters();
+    for (int l = 0; l < 4; l++)
+      for (int offset = 0; offset < 5; offset++)
+        write_register(lane_register(ACCEPTED + 16'(4 * offset), l), 32'h0);
+    for (int offset = 0; offset < 4; offset++)
+      write_register(RESTARTS + 16'(4 * offset), 32'h0);
+  endtask
+
   task automatic generated_start(int window0, int period_ps);
     from_case = 0;
     compare_values = 0;
@@ -748,8 +799,9 @@ module ssca_tb;
       read_register(lane_register(ACCEPTED, l), accepted[l]);
       read_register(lane_register(REFUSED, l), refused);
       sum += accepted[l];
-      if (accepted[l] > sent_total[l])
-        fail($sformatf("%s: lane %0d accepted %0d edges, only %0d sent", where, l, accepted[l], sent_total[l]));
+      if (accepted[l] > sent_total[l] - late_sent[l])
+        fail($sformatf("%s: lane %0d accepted %0d edges, only %0d sent and %0d of them late", where, l, accepted[l],
+                       sent_total[l], late_sent[l]));
       if (accepted[l] < sent_settled[l])
         fail($sformatf("%s: lane %0d accepted %0d edges, %0d sent while settled", where, l, accepted[l], sent_settled[l]));
       if (!refusals_allowed && refused != 0)
@@ -789,6 +841,14 @@ module ssca_tb;
 
   task automatic test_ssc();
     logic [31:0] configured;
+    logic [31:0] data;
+    logic [31:0] accepted;
+    logic [31:0] refused;
+    localparam int SPAN_WINDOWS = 8192;
+    int first_window_line;
+    int busy_lines;
+    int release_lead;
+    realtime span_end_ns;
 
     case_start("ssc");
     case_end();
@@ -809,6 +869,73 @@ module ssca_tb;
     expect_register(SSC_CFG, {1'b0, 3'd0, 3'b0, 25'h100_0000});
     write_register(SSC_CFG, {1'b0, 3'd6, 3'b0, 25'd262144});
     expect_register(SSC_CFG, {1'b0, 3'd6, 3'b0, 25'd262144});
+
+    // Full-rate traffic at 600 MHz and the shortest legal span, 8,192 windows
+    core_reset(40.0);
+    from_case = 0;
+    compare_values = 0;
+    rx_period_ps = 1666;
+    wait_core_ready();
+    write_register(SSC_CFG, {1'b0, 3'd3, 3'b0, 25'd8192});
+    write_register(FREQ_INIT, 32'h0100_0000);
+    write_register(CTRL, 32'hF);
+    wait_lines(64);
+    settle_all(1);
+    traffic(1);
+    first_window_line = line[0] + 1;
+
+    // The first span end starts the estimator, and we time it
+    wait_line(first_window_line + SPAN_WINDOWS);
+    span_end_ns = $realtime;
+    wait_lines(16);
+    expect_register(STATUS, 32'h0000_0200, 32'h0000_0200);
+    for (int i = 0; i < 4000; i++) begin
+      read_register(STATUS, data);
+      if (!data[9])
+        break;
+    end
+    busy_lines = int'(($realtime - span_end_ns) * 1000.0 / rx_period_ps);
+    $display("estimator busy for about %0d windows (%0.0f ns) after a span end", busy_lines, $realtime - span_end_ns);
+    if (data[9] || busy_lines >= SPAN_WINDOWS / 2)
+      fail($sformatf("estimator still busy %0d windows after the span end", busy_lines));
+
+    // Backpressure holds the second span end back until half the estimator's time before the third.
+    // The estimator then starts late and is still busy when the third span end comes.
+    release_lead = busy_lines / 2;
+    wait_line(first_window_line + 2 * SPAN_WINDOWS - 216);
+    settle_all(0);
+    wait_lines(16);
+    ready_mode = READY_LOW;
+    wait_line(first_window_line + 3 * SPAN_WINDOWS - release_lead);
+    ready_mode = READY_HIGH;
+    wait_lines(64);
+    settle_all(1);
+    wait_line(first_window_line + 3 * SPAN_WINDOWS + 300);
+    expect_register(PROFILES, 32'h1);
+    expect_register(PROFILE_SKIPS, 32'h1);
+
+    // The next span end finds the estimator idle again
+    wait_line(first_window_line + 4 * SPAN_WINDOWS + 300);
+    expect_register(PROFILES, 32'h2);
+    expect_register(PROFILE_SKIPS, 32'h1);
+    expect_register(RESTARTS, 32'h1);
+    expect_register(STATUS, 32'h0000_010F, 32'h0000_010F);
+    drain();
+    check_counts("span end under backpressure", 1);
+    for (int l = 0; l < 4; l++) begin
+      read_register(lane_register(ACCEPTED, l), accepted);
+      read_register(lane_register(REFUSED, l), refused);
+      if (refused == 0)
+        fail($sformatf("lane %0d refused nothing with tie_ready low", l));
+      if (accepted + refused != sent_total[l])
+        fail($sformatf("lane %0d accepted %0d and refused %0d of %0d edges", l, accepted, refused, sent_total[l]));
+    end
+
+    // Counters clear on any write
+    write_register(PROFILES, 32'hFFFF_FFFF);
+    expect_register(PROFILES, 32'h0);
+    write_register(PROFILE_SKIPS, 32'hFFFF_FFFF);
+    expect_register(PROFILE_SKIPS, 32'h0);
   endtask
 
   task automatic test_backpressure();
@@ -841,6 +968,9 @@ module ssca_tb;
 
   task automatic test_lanes();
     logic [31:0] late;
+    logic [31:0] time_low;
+    logic [31:0] time_high;
+    logic [11:0] resume_window;
 
     generated_start(100, 1666);
     traffic(1);
@@ -890,11 +1020,98 @@ module ssca_tb;
         expect_register(lane_register(SEQ_ERR, l), 32'h0);
     end
     check_counts("lanes");
+
+    // Late records on every lane, each dropped and counted
+    clear_counters();
+    clear_tallies();
+    traffic(1);
+    wait_lines(32);
+    for (int l = 0; l < 4; l++) begin
+      send_late_record(l, 8);
+      wait_lines(16);
+      send_late_record(l, 2000);
+      wait_lines(16);
+    end
+    drain();
+    expect_register(STATUS, 32'h0000_000F, 32'h0000_00FF);
+    for (int l = 0; l < 4; l++) begin
+      expect_register(lane_register(LATE, l), 32'h2);
+      expect_register(lane_register(SEQ_ERR, l), 32'h4);
+      expect_register(lane_register(TIMEOUT, l), 32'h0);
+      expect_register(lane_register(ACCEPTED, l), 32'(sent_total[l] - late_sent[l]));
+    end
+    check_counts("late records");
+
+    // Three lanes stop together while lane 0 runs on
+    clear_counters();
+    clear_tallies();
+    traffic(1);
+    for (int l = 1; l < 4; l++) begin
+      settled[l] = 0;
+      rx_running[l] = 0;
+    end
+    wait_lines(100);
+    expect_register(STATUS, 32'h0000_00E1, 32'h0000_00FF);
+    for (int l = 1; l < 4; l++)
+      rx_running[l] = 1;
+    wait_lines(64);
+    settle_all(1);
+    wait_lines(100);
+    expect_register(STATUS, 32'h0000_00EF, 32'h0000_00FF);
+    for (int l = 0; l < 4; l++) begin
+      expect_register(lane_register(TIMEOUT, l), 32'(l != 0));
+      expect_register(lane_register(SEQ_ERR, l), 32'(l != 0));
+    end
+    drain();
+    check_counts("three lanes stopped");
+
+    // Every lane leaves, so the next join is a first join with a new window base
+    clear_counters();
+    clear_tallies();
+    settle_all(0);
+    for (int l = 0; l < 4; l++)
+      rx_running[l] = 0;
+    wait_lines(100);
+    expect_register(STATUS, 32'h0000_00F0, 32'h0000_00FF);
+    write_register(WINDOW_BASE, 32'h02A5_A5A5);
+    write_register(REC_CTRL, 32'h1);
+    restart_value_index = 0;
+    traffic(1);
+    resume_window = window_of(0, line[0]);
+    for (int l = 0; l < 4; l++)
+      rx_running[l] = 1;
+    wait_lines(64);
+    settle_all(1);
+    wait_lines(800);
+    expect_register(STATUS, 32'h0000_00FF, 32'h0000_00FF);
+    expect_register(RESTARTS, 32'h1);
+    for (int l = 0; l < 4; l++) begin
+      expect_register(lane_register(TIMEOUT, l), 32'h1);
+      expect_register(lane_register(SEQ_ERR, l), 32'h1);
+    end
+
+    // The records start with the restart batch, whose first edge lies in the first window sent after the stop
+    expect_register(REC_CTRL, 32'h0000_0300);
+    read_register(EDGE_RECORD, time_low);
+    read_register(EDGE_RECORD + 16'h4, time_high);
+    if ({time_high[15:0], time_low[31:22]} != 26'h2A5_A5A5 || 12'(time_low[21:10] - resume_window) > 3)
+      fail($sformatf("first edge after the first join has time 0x%04h_%08h, expected base 0x2a5a5a5, window %0d to %0d",
+                     time_high[15:0], time_low, resume_window, 12'(resume_window + 3)));
+    expect_register(TIE_RECORD, 32'h0);
+    drain();
+    check_counts("first join after every lane left");
   endtask
 
   task automatic test_resets();
     logic [31:0] data;
     logic [31:0] accepted_before;
+    logic [31:0] held;
+    logic [31:0] other;
+    logic [31:0] restarts;
+    realtime fall_ns;
+    realtime start_ns;
+    realtime entry_ns;
+    bit in_reset;
     bit error;
 
     // Lanes leave reset on both sides of the 4095-to-0 window wrap
@@ -1018,6 +1235,41 @@ module ssca_tb;
     wait_core_ready();
     expect_register(KP, 32'h0300);
 
+    // CORE_READY through a core reset. The core enters reset within 3 cycles and the slave has
+    // to see it through a synchronizer, so we allow 16 core cycles before judging.
+    for (int round = 0; round < 2; round++) begin
+      core_rst_n = 0;
+      fall_ns = $realtime;
+      entry_ns = fall_ns + 16 * core_period_ps / 1000.0;
+      in_reset = 0;
+      while (core_edges_low < 60) begin
+        start_ns = $realtime;
+        raw_access(0, HSTATUS, 32'h0, 3'd2, 1, data, error);
+        if (data[0] && (in_reset || start_ns > entry_ns))
+          fail($sformatf("HSTATUS.CORE_READY reads 1 at %0.3f ns into a core reset", start_ns - fall_ns));
+        in_reset |= !data[0];
+        start_ns = $realtime;
+        raw_access(0, CTRL, 32'h0, 3'd2, 1, data, error);
+        if (!error && start_ns > entry_ns)
+          fail($sformatf("CTRL read at %0.3f ns into a core reset answered OKAY", start_ns - fall_ns));
+      end
+      if (!in_reset)
+        fail("HSTATUS.CORE_READY never read 0 during a core reset");
+
+      // Release 0.6 ns before an hclk edge. The access addressed at that edge finds the core still in reset.
+      ahb_master.step();
+      #((hclk_period_ps - 700) / 1000.0);
+      core_rst_n = 1;
+      new_epoch();
+      raw_access(0, round == 0 ? HSTATUS : CTRL, 32'h0, 3'd2, 1, data, error);
+      if (round == 0 && data[0])
+        fail("HSTATUS.CORE_READY reads 1 before the core has left reset");
+      if (round == 1 && !error)
+        fail("CTRL read before the core has left reset answered OKAY");
+      wait_core_ready();
+      expect_register(CTRL, 32'h0);
+    end
+
     // Traffic again after the resets
     write_register(FREQ_INIT, 32'h0100_0000);
     write_register(CTRL, 32'hF);
@@ -1026,6 +1278,57 @@ module ssca_tb;
     wait_lines(300);
     drain();
     check_counts("core reset");
+
+    // Each lane held in reset under traffic
+    traffic(1);
+    for (int l = 0; l < 4; l++) begin
+      settled[l] = 0;
+      rx_reset_n[l] = 0;
+      wait_lines(32);
+      expect_register(STATUS, 32'(4'hF & ~(4'h1 << l)), 32'h0000_00FF);
+      read_register(lane_register(ACCEPTED, l), held);
+      read_register(lane_register(ACCEPTED, (l + 1) % 4), other);
+      wait_lines(200);
+      expect_register(lane_register(ACCEPTED, l), held);
+      read_register(lane_register(ACCEPTED, (l + 1) % 4), data);
+      if (data < other + 150)
+        fail($sformatf("lane %0d accepted %0d edges in 200 windows while lane %0d was in reset", (l + 1) % 4,
+                       data - other, l));
+      expect_register(lane_register(TIMEOUT, l), 32'h0);
+      rx_reset_n[l] = 1;
+      wait_lines(64);
+      settled[l] = 1;
+      wait_lines(64);
+      expect_register(STATUS, 32'h0000_000F, 32'h0000_00FF);
+      read_register(lane_register(ACCEPTED, l), data);
+      if (data < held + 50)
+        fail($sformatf("lane %0d accepted %0d edges in 64 windows after its reset", l, data - held));
+    end
+    drain();
+    check_counts("lanes held in reset");
+
+    // Every lane in reset at once, then a first join
+    read_register(RESTARTS, restarts);
+    settle_all(0);
+    for (int l = 0; l < 4; l++)
+      rx_reset_n[l] = 0;
+    wait_lines(8);
+    restart_value_index = values_since_reset;
+    traffic(1);
+    wait_lines(32);
+    expect_register(STATUS, 32'h0000_0000, 32'h0000_000F);
+    wait_lines(32);
+    for (int l = 0; l < 4; l++)
+      rx_reset_n[l] = 1;
+    wait_lines(64);
+    settle_all(1);
+    wait_lines(200);
+    expect_register(STATUS, 32'h0000_000F, 32'h0000_00FF);
+    expect_register(RESTARTS, restarts + 1);
+    for (int l = 0; l < 4; l++)
+      expect_register(lane_register(TIMEOUT, l), 32'h0);
+    drain();
+    check_counts("every lane reset");
   endtask
 
   // Minimum-length resets, their starts swept across a record's path through the lane FIFO
@@ -1231,6 +1534,7 @@ module ssca_tb;
 
   task automatic test_ahb();
     logic [31:0] data;
+    logic [15:0] address;
     logic [15:0] unmapped [$];
     bit error;
 
@@ -1238,7 +1542,7 @@ module ssca_tb;
     power_up(1);
 
     // Reset values
-    expect_register(ID, 32'h5CA0_0004);
+    check_id();
     expect_register(SCRATCH, 32'h0);
     expect_register(HSTATUS, 32'h1);
     expect_register(CTRL, 32'h0);
@@ -1294,7 +1598,7 @@ module ssca_tb;
 
     // Read-only registers and windows
     expect_error(1, ID, 3'd2, 32'h0);
-    expect_register(ID, 32'h5CA0_0004);
+    check_id();
     expect_error(1, HSTATUS, 3'd2, 32'h0);
     expect_error(1, REC_COUNT, 3'd2, 32'hFFFF_FFFF);
     expect_error(1, EDGE_RECORD, 3'd2, 32'h1);
@@ -1346,21 +1650,25 @@ module ssca_tb;
     ready_mode = READY_LOW;
     wait_lines(100);
     ready_mode = READY_HIGH;
-    rx_running[2] = 0;
-    wait_lines(20);
-    rx_running[2] = 1;
-    window_shift[3] = -3;
-    wait_lines(1);
-    window_shift[3] = 0;
+
+    // Each lane stops its clock in turn and then sends one old window
+    for (int l = 0; l < 4; l++) begin
+      rx_running[l] = 0;
+      wait_lines(20);
+      rx_running[l] = 1;
+      wait_lines(30);
+      send_late_record(l, l == 3 ? 3 : 8);
+      wait_lines(10);
+    end
     wait_lines(100);
     traffic(0);
     wait_lines(64);
 
     read_register(STATUS, data);
-    if (data[6] !== 1'b1)
-      fail($sformatf("STATUS 0x%08h: TIMED_OUT of lane 2 not set", data));
+    if (data[7:4] !== 4'hF)
+      fail($sformatf("STATUS 0x%08h: TIMED_OUT not set on every lane", data));
     write_register(STATUS, 32'hFFFF_FFBF);
-    expect_register(STATUS, 32'h0000_0040, 32'h0000_0040);
+    expect_register(STATUS, 32'h0000_0040, 32'h0000_00F0);
     write_register(STATUS, 32'h0000_0040);
     expect_register(STATUS, 32'h0000_0000, 32'h0000_00F0);
 
@@ -1371,32 +1679,38 @@ module ssca_tb;
       read_register(lane_register(REFUSED, l), data);
       if (data == 0)
         fail($sformatf("lane %0d refused nothing with tie_ready low", l));
+      read_register(lane_register(TIMEOUT, l), data);
+      if (data == 0)
+        fail($sformatf("lane %0d left without a TIMEOUT count", l));
+      read_register(lane_register(LATE, l), data);
+      if (data == 0)
+        fail($sformatf("lane %0d sent an old window without a LATE count", l));
+      read_register(lane_register(SEQ_ERR, l), data);
+      if (data == 0)
+        fail($sformatf("lane %0d skipped and repeated windows without a SEQ_ERR count", l));
     end
-    read_register(lane_register(TIMEOUT, 2), data);
-    if (data == 0)
-      fail("lane 2 left without a TIMEOUT count");
-    read_register(lane_register(SEQ_ERR, 2), data);
-    if (data == 0)
-      fail("lane 2 skipped windows without a SEQ_ERR count");
-    read_register(lane_register(LATE, 3), data);
-    if (data == 0)
-      fail("lane 3 sent an old window without a LATE count");
-    read_register(lane_register(SEQ_ERR, 3), data);
-    if (data == 0)
-      fail("lane 3 went back in windows without a SEQ_ERR count");
     read_register(TIE_COUNT, data);
     if (data == 0)
       fail("TIE_COUNT is 0 after traffic");
 
-    // Counters clear on any write
+    // Counters clear on any write. PROFILES and PROFILE_SKIPS stay at 0 here and are cleared from
+    // non-zero values in the ssc run.
     for (int l = 0; l < 4; l++)
       for (int offset = 0; offset < 5; offset++) begin
-        write_register(lane_register(ACCEPTED + 16'(4 * offset), l), 32'hFFFF_FFFF);
-        expect_register(lane_register(ACCEPTED + 16'(4 * offset), l), 32'h0);
+        address = lane_register(ACCEPTED + 16'(4 * offset), l);
+        read_register(address, data);
+        if (data == 0)
+          fail($sformatf("counter at 0x%04h is 0 before its clearing write", address));
+        write_register(address, 32'hFFFF_FFFF);
+        expect_register(address, 32'h0);
       end
     for (int offset = 0; offset < 4; offset++) begin
-      write_register(RESTARTS + 16'(4 * offset), 32'h1234_5678);
-      expect_register(RESTARTS + 16'(4 * offset), 32'h0);
+      address = RESTARTS + 16'(4 * offset);
+      read_register(address, data);
+      if (data == 0 && address != PROFILES && address != PROFILE_SKIPS)
+        fail($sformatf("counter at 0x%04h is 0 before its clearing write", address));
+      write_register(address, 32'h1234_5678);
+      expect_register(address, 32'h0);
     end
 
     // Profile window with every lane disabled
@@ -1423,6 +1737,7 @@ module ssca_tb;
 
     traffic(0);
     wait_lines(16384 + 64);
+    restart_value_index = values_since_reset;
     traffic(1);
     wait_lines(300);
     expect_register(RESTARTS, 32'h2);
