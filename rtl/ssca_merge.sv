@@ -1,10 +1,12 @@
 // Lane merge, window unwrap and acceptance
 //
 // Every cycle the head record of each lane is compared with the next window to be
-// emitted, and that window goes out as soon as every joined lane holds a record for
-// it or for a later window. Heads of that window are popped, late heads are dropped,
-// and lanes that are not joined are drained. The emitted window's edges are ranked
-// by place and lane in the next cycle, then offered to the edge queue as a whole.
+// emitted. A head of that window is popped and held at once, late heads are dropped,
+// and lanes that are not joined are drained. The window goes out as soon as every
+// joined lane has given its record or holds a later one, and when no lane has
+// anything for it the count moves straight on to the earliest head. The emitted
+// window's edges are ranked by place and lane in the next cycle, then offered to the
+// edge queue as a whole.
 module ssca_merge
   import ssca_pkg::*;
 (
@@ -52,9 +54,25 @@ module ssca_merge
   logic [LANES-1:0]       joining;
   logic [LANES-1:0]       member;
   logic [LANES-1:0]       ready;
+  logic [LANES-1:0]       take;
+  logic [LANES-1:0]       filled;
   logic                   first_join;
   logic                   emit;
   logic [11:0]            first_window;
+
+  logic [LANES-1:0]       taken;
+  logic [LANES-1:0]       held_edge;
+  logic [LANES-1:0][9:0]  held_place;
+  logic [LANES-1:0]       held_pol;
+
+  logic [LANES-1:0][LANES-1:0] earlier;
+  logic [LANES-1:0]       wrapped;
+  logic [LANES-1:0]       earliest;
+  logic                   window_empty;
+  logic [11:0]            skip_window;
+  logic                   skip_wrap;
+  logic [WINDOW_BITS-13:0] upper_plus_one;
+  logic [WINDOW_BITS-1:0]  window_after;
 
   logic [LANES-1:0][2:0]  wait_count;
   logic [LANES-1:0][11:0] last_window;
@@ -87,21 +105,96 @@ module ssca_merge
       timing_out[l]    = joined[l] && !rd_valid[l] && wait_count[l] == 3'(WAIT_LIMIT - 1);
       joining[l]       = !joined[l] && usable[l] && rd_valid[l];
       member[l]        = (joined[l] && usable[l] && !timing_out[l]) || (joining[l] && joined_any);
-      ready[l]         = !member[l] || (rd_valid[l] && !late[l]);
+      take[l]          = member[l] && rd_valid[l] && on_time[l] && !taken[l];
+      filled[l]        = taken[l] || take[l];
+      ready[l]         = !member[l] || taken[l] || (rd_valid[l] && !late[l]);
     end
   end
 
-  // Emit and pop decision
+  // Take, emit and pop decision
+  // A head of the next window is popped and held without waiting for the other
+  // lanes, so that a stopped lane's wait starts with its last record. Lanes that stop
+  // together then leave together, and the running lanes' FIFOs ride out one timeout
+  // instead of two.
   assign first_join = !joined_any && |joining;
-  assign emit = |member && &ready;
+  assign emit = (|member || |taken) && &ready;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       if (member[l])
-        rd_pop[l] = rd_valid[l] && (late[l] || (emit && on_time[l]));
+        rd_pop[l] = rd_valid[l] && (late[l] || take[l]);
       else
         rd_pop[l] = rd_valid[l] && !(first_join && joining[l]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      taken <= '0;
+    else if (emit)
+      taken <= '0;
+    else
+      taken <= taken | take;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (take[l]) begin
+        held_edge[l]  <= rd_record[l][23];
+        held_place[l] <= rd_record[l][9:0];
+        held_pol[l]   <= rd_record[l][22];
+      end
+    end
+  end
+
+  // Skip over empty windows
+  // When every joined lane is ahead, the count jumps to the earliest head. A first
+  // join after a stop of every lane can come from a record captured before the stop,
+  // and counting up one window a cycle from there would overflow every FIFO.
+  always_comb begin
+    earlier = '0;
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = 0; j < i; j++)
+        earlier[i][j] = 1'(12'(head_window[i] - head_window[j]) >> 11);
+      wrapped[i] = head_window[i] < next_window[11:0];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      earliest[i] = member[i];
+      for (int j = 0; j < LANES; j++) begin
+        if (j < i && member[j] && !earlier[i][j])
+          earliest[i] = 1'b0;
+        if (j > i && member[j] && earlier[j][i])
+          earliest[i] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    skip_window = '0;
+    skip_wrap   = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (earliest[l]) begin
+        skip_window = skip_window | head_window[l];
+        skip_wrap   = skip_wrap | wrapped[l];
+      end
+    end
+  end
+
+  // Next window count
+  // The upper bits are incremented from the register alone and selected after, so
+  // that synthesis cannot merge the two increments and put the emit decision in
+  // front of a 26-bit carry chain.
+  assign window_empty = |member && !(|filled);
+  assign upper_plus_one = next_window[WINDOW_BITS-1:12] + 1'b1;
+
+  always_comb begin
+    if (window_empty)
+      window_after = {skip_wrap ? upper_plus_one : next_window[WINDOW_BITS-1:12], skip_window};
+    else
+      window_after = {&next_window[11:0] ? upper_plus_one : next_window[WINDOW_BITS-1:12], next_window[11:0] + 1'b1};
   end
 
   always_comb begin
@@ -136,7 +229,7 @@ module ssca_merge
     else if (first_join)
       next_window <= {window_base, first_window};
     else if (emit)
-      next_window <= next_window + 1'b1;
+      next_window <= window_after;
   end
 
   // Waits and sequence
@@ -186,7 +279,7 @@ module ssca_merge
       emit_valid <= emit;
       emit_first <= emit && first_pending;
       for (int l = 0; l < LANES; l++)
-        emit_edge[l] <= emit && member[l] && rd_valid[l] && on_time[l] && rd_record[l][23];
+        emit_edge[l] <= emit && (taken[l] ? held_edge[l] : take[l] && rd_record[l][23]);
     end
   end
 
@@ -194,8 +287,8 @@ module ssca_merge
     if (emit) begin
       emit_window <= next_window;
       for (int l = 0; l < LANES; l++) begin
-        emit_place[l] <= rd_record[l][9:0];
-        emit_pol[l]   <= rd_record[l][22];
+        emit_place[l] <= taken[l] ? held_place[l] : rd_record[l][9:0];
+        emit_pol[l]   <= taken[l] ? held_pol[l] : rd_record[l][22];
       end
     end
   end
