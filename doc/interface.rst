@@ -130,10 +130,13 @@ or not, and the records of a lane that is not joined are discarded. An
 enabled lane *joins* the merge when a record of it reaches the core.
 
 The core emits windows in order. For each window it waits until every
-joined lane has delivered its record for that window. A joined lane that
-delivers nothing for 6 core cycles while the core waits for it *leaves*
-the merge, its ``TIMEOUT`` counter counts one, and ``STATUS.TIMED_OUT``
-of that lane is set. A lane that has left joins again with its next
+joined lane has delivered its record for that window. A joined lane
+whose FIFO stays empty for 6 core cycles while the core waits for it
+*leaves* the merge, its ``TIMEOUT`` counter counts one, and
+``STATUS.TIMED_OUT`` of that lane is set. Lanes that stop together leave
+together, so a lane that runs on never loses a record. When every joined
+lane next holds a later window, the core moves straight to the earliest
+of them. A lane that has left joins again with its next
 record, once enabled and out of reset. A record that arrives for a window
 that the core has already emitted is *late*: it is dropped and counted
 in the lane's ``LATE`` counter.
