@@ -20,6 +20,7 @@ module ssca_repack
   input  logic                            restart_req,
 
   input  logic [5:0]                      head_fill,
+  input  logic                            head_more,
   input  logic [SLOTS-1:0][TIME_BITS-1:0] head_time,
   input  logic [SLOTS-1:0][1:0]           head_lane,
   input  logic [SLOTS-1:0]                head_pol,
@@ -105,7 +106,7 @@ module ssca_repack
       logic [2:0]           closing;
 
       present[i] = head_fill > 6'(i);
-      is_last[i] = head_fill == 6'(i + 1);
+      is_last[i] = head_fill == 6'(i + 1) && !head_more;
 
       to_next = head_time[i] - next_start;
       to_next_next = head_time[i] - next_next_start;
@@ -171,7 +172,7 @@ module ssca_repack
   // With the queue empty the tracker follows the merge's emitted windows one
   // segment a cycle, so that the first edge after a gap needs no division.
   assign front_to_next = {front_window, 10'd0} - next_start;
-  assign step = head_fill == '0 && !restart_pending && !tracker_busy && !front_to_next[TIME_BITS-1];
+  assign step = head_fill == '0 && !head_more && !restart_pending && !tracker_busy && !front_to_next[TIME_BITS-1];
 
   assign batch_mask = restart ? span_run : seg_run;
   assign count = run_length(batch_mask);

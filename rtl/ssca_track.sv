@@ -64,6 +64,7 @@ module ssca_track
 
   // Queue head
   logic [5:0]                      head_fill;
+  logic                            head_more;
   logic [SLOTS-1:0][TIME_BITS-1:0] head_time;
   logic [SLOTS-1:0][1:0]           head_lane;
   logic [SLOTS-1:0]                head_pol;
@@ -118,6 +119,7 @@ module ssca_track
     .joined_any    (joined_any),
     .eq_room       (eq_room),
     .head_fill     (head_fill),
+    .head_more     (head_more),
     .head_time     (head_time),
     .head_lane     (head_lane),
     .head_pol      (head_pol),
@@ -136,6 +138,7 @@ module ssca_track
     .cfg_span_exp  (cfg_span_exp),
     .restart_req   (restart_req),
     .head_fill     (head_fill),
+    .head_more     (head_more),
     .head_time     (head_time),
     .head_lane     (head_lane),
     .head_pol      (head_pol),
