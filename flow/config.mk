@@ -1,0 +1,88 @@
+# Chipinge-SSCA on ASAP7, OpenROAD-flow-scripts configuration
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = ssca
+export DESIGN_NICKNAME = ssca
+export PLATFORM = asap7
+
+# Sources and constraints
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/ssca_pkg.sv $(filter-out %/ssca_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/ssca_flow.sdc
+export SSCA_SDC = $(SDC_FILE)
+
+# Macros
+SRAMS = fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells and corners
+# LVT, named first, gives the flops and clock buffers. SLVT is free where speed needs it, and the placement
+# check holds it to 25% of the cells (17.8% after trial synthesis).
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform bars clock gates and lets flops map to DFFHQx4, which has no scan twin. Set here with override,
+# because the platform assigns this list after reading the design's configuration.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at this period. Yosys's own ABC pass is dropped,
+# since the flow's delay-driven ABC run maps everything again. The area script stays off: it maps for delay
+# too, but with far more SLVT than the 25% allowed.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan
+# Trial synthesis gave 16,807 um2 of cells. With 8,707 um2 of SRAMs at 52% the core needs 49,065 um2, which
+# at 1.6:1 is 280.2 x 175.1 um. The core starts at 2.16 um, a common multiple of the rows and the M4 and M5
+# tracks, so that macros on its edges keep their pins on track. Its height is 652 rows (176.04 um), because
+# a count of 4 modulo 8 rows puts the north macros, 42 um tall, within 0.12 um of the top edge.
+# That gives 280.206 x 176.04 um (49,327 um2, 51.7%, 1.59:1) and a 2.16 um margin to the die.
+export DIE_AREA = 0 0 284.526 180.36
+export CORE_AREA = 2.16 2.16 282.366 178.2
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/grid_check.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Timing repair
+# The floorplan stage's setup repair is skipped by a margin that every endpoint meets. It has no wires to
+# judge, and at 140,000 cells it was still running after half an hour. Later repairs work on the worst 5%
+# of failing endpoints, for run time.
+do-2_1_floorplan: export SETUP_SLACK_MARGIN = -2000
+export TNS_END_PERCENT = 5
+
+# Placement
+# Timing-driven global placement is off. Its built-in repair_design had not passed its first net after
+# 25 minutes at this size, while the same repair after placement took two minutes.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+
+# Clock tree: port budgets follow the built tree, so the constraints are read again before timing repair.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,26 @@
+# Lift the SE keep-out and give its rows back, so that the core_clk root buffer is placed by the corner pin
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] != [$core xMax] || [$box yMin] != [$core yMin]} {
+        continue
+    }
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] >= [$box yMax] || [$row_box yMax] <= [$box yMin] || [$row_box xMax] > [$box xMin]} {
+            continue
+        }
+        set site [$row getSite]
+        set sites [expr {([$core xMax] - [$row_box xMin]) / [$site getWidth]}]
+        set name [$row getName]
+        set origin [$row getOrigin]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        odb::dbRow_destroy $row
+        odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $spacing
+    }
+    odb::dbBlockage_destroy $blockage
+    puts "pre_cts: SE keep-out lifted"
+}

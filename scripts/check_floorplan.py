@@ -1,0 +1,228 @@
+"""Holds the floorplan and the placed design to the block's floorplan and scan targets (run under openroad -python)."""
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.05
+CLOCK_KEEPOUT = 20.0
+SLVT_SHARE = 0.25
+TOP_ROUTING_LAYER = "M7"
+
+SIDES = [
+    (r"^(rx_clk\d|rx\d_.*)$", "west"),
+    (r"^tie_.*$", "east"),
+    (r"^h.*$", "north"),
+    (r"^(core_clk|core_rst_n|scan_.*|test_mode)$", "south"),
+]
+
+failures = []
+
+
+def check(passed, message):
+    print(("pass  " if passed else "FAIL  ") + message)
+    if not passed:
+        failures.append(message)
+
+
+def load(path):
+    if not os.path.isfile(path):
+        sys.exit(f"check_floorplan: {path} not found")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    block = database.getChip().getBlock()
+    if block is None:
+        sys.exit(f"check_floorplan: {path} holds no design")
+    return block
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def area(block, inst):
+    box = inst.getBBox()
+    return microns(block, box.getDX()) * microns(block, box.getDY())
+
+
+def box_of(block, shape):
+    return [microns(block, value) for value in (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())]
+
+
+def macros(block, master):
+    found = [inst for inst in block.getInsts() if inst.getMaster().getName() == master]
+    return sorted(found, key=lambda inst: inst.getBBox().xMin())
+
+
+def config_value(path, name):
+    with open(path) as config:
+        for line in config:
+            match = re.match(rf"^\s*(?:export\s+)?{name}\s*[:?]?=\s*(\S*)", line)
+            if match:
+                return match.group(1)
+    return None
+
+
+def check_utilization(block):
+    core = block.getCoreArea()
+    core_area = microns(block, core.dx()) * microns(block, core.dy())
+    used = sum(area(block, inst) for inst in block.getInsts() if not inst.getMaster().getName().startswith("TAPCELL"))
+    share = used / core_area
+    check(abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"utilization at floorplan {100 * share:.1f}% (target {100 * UTILIZATION:.0f}%)")
+
+
+def check_row(block, insts, orientations, edge, label):
+    core = box_of(block, block.getCoreArea())
+    row_height = 0.27
+    placed = [str(inst.getOrient()) for inst in insts]
+    check(placed == orientations, f"{label}: orientations {' '.join(placed)} as designed")
+    boxes = [box_of(block, inst.getBBox()) for inst in insts]
+    if edge == "north":
+        flush = all(core[3] - box[3] < row_height for box in boxes)
+    else:
+        flush = all(abs(box[1] - core[1]) < 1e-3 for box in boxes)
+    check(flush, f"{label}: flush with the {edge} edge of the core")
+    channels = [round(boxes[i + 1][0] - boxes[i][2], 3) for i in range(0, len(boxes) - 1, 2)]
+    check(all(5.5 <= channel <= 7.0 for channel in channels), f"{label}: pin channels {channels} um")
+    return boxes
+
+
+def check_macros(block):
+    core = box_of(block, block.getCoreArea())
+    north = macros(block, "fakeram_256x64")
+    check(len(north) == 8, f"edge record: {len(north)} of 8 macros")
+    if len(north) == 8:
+        boxes = check_row(block, north, ["MY", "R0"] * 4, "north", "edge record row")
+        gap = boxes[4][0] - boxes[3][2]
+        check(gap >= 20.0, f"edge record row: {gap:.1f} um gap for the AHB slave")
+
+    register_files = macros(block, "fakeregfile_128x64")
+    tie_record = macros(block, "fakeram7_256x32")
+    south = sorted(register_files + tie_record, key=lambda inst: inst.getBBox().xMin())
+    check(len(south) == 10, f"south row: {len(south)} of 10 macros")
+    if len(south) == 10:
+        check_row(block, south, ["MY", "R0"] * 5, "south", "south row")
+        kinds = ["tie" if inst.getMaster().getName() == "fakeram7_256x32"
+                 else "coefficient" if re.search("coef", inst.getName(), re.I) else "accumulator" for inst in south]
+        check(kinds == ["accumulator"] * 4 + ["coefficient"] * 2 + ["tie"] * 4,
+              "south row: accumulators west, then coefficients, then the TIE record")
+        east_end = box_of(block, south[-1].getBBox())[2]
+        check(core[2] - east_end >= CLOCK_KEEPOUT - 0.1, f"south row ends {core[2] - east_end:.1f} um from the east edge")
+
+
+def check_keepout(block):
+    core = box_of(block, block.getCoreArea())
+    keepouts = [box_of(block, blockage.getBBox()) for blockage in block.getBlockages()
+                if abs(box_of(block, blockage.getBBox())[2] - core[2]) < 1e-3
+                and abs(box_of(block, blockage.getBBox())[1] - core[1]) < 1e-3]
+    check(len(keepouts) == 1 and keepouts[0][2] - keepouts[0][0] >= CLOCK_KEEPOUT - 0.1,
+          "core_clk keep-out blockage at the SE corner")
+    if len(keepouts) != 1:
+        return
+    x1, y1, x2, y2 = keepouts[0]
+    inside = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or inst.getMaster().getName().startswith("TAPCELL"):
+            continue
+        bx1, by1, bx2, by2 = box_of(block, inst.getBBox())
+        if bx1 < x2 and x1 < bx2 and by1 < y2 and y1 < by2:
+            inside.append(inst.getName())
+    check(not inside, f"SE keep-out empty ({len(inside)} cells inside{': ' + inside[0] if inside else ''})")
+
+
+def pin_positions(block):
+    die = box_of(block, block.getDieArea())
+    positions = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = [box_of(block, pin_box) for pin in bterm.getBPins() for pin_box in pin.getBoxes()]
+        if not boxes:
+            positions[bterm.getName()] = None
+            continue
+        x1, y1, x2, y2 = boxes[0]
+        side = ("west" if x1 <= die[0] + 1e-3 else "east" if x2 >= die[2] - 1e-3
+                else "south" if y1 <= die[1] + 1e-3 else "north" if y2 >= die[3] - 1e-3 else "inside")
+        positions[bterm.getName()] = (side, (x1 + x2) / 2, (y1 + y2) / 2)
+    return positions
+
+
+def check_pins(block):
+    positions = pin_positions(block)
+    unplaced = [name for name, position in positions.items() if position is None]
+    check(not unplaced, f"every port placed ({len(unplaced)} not)")
+    if unplaced:
+        return
+    wrong = []
+    for name, position in positions.items():
+        expected = next(side for pattern, side in SIDES if re.match(pattern, name))
+        if position and position[0] != expected:
+            wrong.append(f"{name} on {position[0]}")
+    check(not wrong, "pin sides: lanes west, TIE east, AHB north, core and test south" + (f" ({wrong[:4]})" if wrong else ""))
+
+    lanes = []
+    for lane in range(4):
+        group = [position[2] for name, position in positions.items()
+                 if position and re.match(rf"^(rx_clk{lane}|rx{lane}_.*)$", name)]
+        lanes.append((min(group), max(group)))
+        ranks = sorted(group, reverse=True)
+        clock_rank = ranks.index(positions[f"rx_clk{lane}"][2])
+        check(abs(clock_rank - (len(ranks) - 1) / 2) <= 1, f"rx_clk{lane} centred in its group ({clock_rank} of {len(ranks)})")
+    check(all(lanes[lane][0] > lanes[lane + 1][1] for lane in range(3)), "lanes in order, lane 0 northmost")
+
+    die = box_of(block, block.getDieArea())
+    clock_x = positions["core_clk"][1]
+    check(die[2] - clock_x <= CLOCK_KEEPOUT, f"core_clk at the SE corner ({die[2] - clock_x:.1f} um from the east edge)")
+    layers = {pin_box.getTechLayer().getName() for bterm in block.getBTerms() for pin in bterm.getBPins()
+              for pin_box in pin.getBoxes() if bterm.getSigType() not in ("POWER", "GROUND")}
+    check(layers <= {"M4", "M5"}, f"pin layers {sorted(layers)}")
+
+
+def check_cells(block):
+    flops = [inst for inst in block.getInsts() if re.match(r"^(DFF|SDF)", inst.getMaster().getName())]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDFH")]
+    scan = len(flops) - len(plain)
+    check(scan > 0 and not plain, f"flops swapped to scan flops ({scan} SDFH, {len(plain)} others)")
+    floating = [inst.getName() for inst in flops
+                if inst.getMaster().getName().startswith("SDFH") and inst.findITerm("SE").getNet() is None]
+    check(not floating, f"every SE pin connected ({len(floating)} open)")
+
+    logic = [inst.getMaster().getName() for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
+    slvt = sum(1 for name in logic if name.endswith("_SL"))
+    share = slvt / max(1, len(logic))
+    check(share <= SLVT_SHARE, f"SLVT {100 * share:.1f}% of {len(logic)} cells (at most {100 * SLVT_SHARE:.0f}%)")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    arguments = parser.parse_args()
+    if not os.path.isfile(arguments.config):
+        sys.exit(f"check_floorplan: {arguments.config} not found")
+
+    top_layer = config_value(arguments.config, "MAX_ROUTING_LAYER")
+    check(top_layer == TOP_ROUTING_LAYER, f"MAX_ROUTING_LAYER {top_layer} (must be {TOP_ROUTING_LAYER})")
+
+    check_utilization(load(arguments.floorplan))
+
+    placed = load(arguments.placed)
+    check_macros(placed)
+    check_keepout(placed)
+    check_pins(placed)
+    check_cells(placed)
+
+    if failures:
+        sys.exit(f"check_floorplan: {len(failures)} checks failed")
+    print("check_floorplan: all checks pass")
+
+
+if __name__ == "__main__":
+    main()
