@@ -93,7 +93,8 @@ First review
      - medium
      - A lane joins when its first record reaches the core, and an empty
        joined lane is waited for at most six cycles.
-     - ``test=lanes``
+     - ``test=lanes`` (also every lane stopping together, and three
+       lanes timing out while one runs on)
    * - R10
      - The south macro row did not fit between the centre and the east
        edge with the SE clock keep-out.
@@ -182,7 +183,9 @@ Second review
      - At a span end the pairs swap only if the estimator is idle,
        otherwise the same pair goes on accumulating and
        ``PROFILE_SKIPS`` counts.
-     - Not yet covered by a bench run (listed as open)
+     - ``test=ssc`` (tie_ready held low across a span end at the
+       smallest legal span, ``PROFILE_SKIPS`` counts and profiles
+       resume)
    * - S5
      - Synchronizers with asynchronous clear let reset assertion reach
        thousands of flops untimed around a clock edge.

@@ -407,3 +407,43 @@ cycles of the slowest other clock (``hclk``, 8 ns) to be seen there, so
 32 core cycles (35.6 ns) leave margin. A lane reset needs two
 ``rx_clk`` cycles to enter and two core cycles to be seen by the merge,
 which 8 ``rx_clk`` cycles cover.
+
+Floorplan
+---------
+
+The outline follows from trial synthesis: (cell area + 8,707 um2 of
+macros) / 0.52, at 1.6:1. The first full synthesis gave 16,807 um2 of
+cells, so the core is 280.2 x 176.0 um (652 rows) inside a die of
+284.5 x 180.4 um. The core starts 2.16 um in, a common multiple of the
+rows and the M4 and M5 tracks, so that macros on its edges keep their
+pins on track. At SLOTS = 3 the cells take 15,300 um2, so the floorplan
+starts at 49% and the outline is fixed again at RTL freeze.
+
+The eight edge-record macros stand in one row along the north edge, in
+face-to-face pairs (MY and R0) across 6 um pin channels, four and four
+around a gap in the middle where the AHB pins and slave sit. The south
+row starts at 80/220 of the core width and holds the four accumulators
+nearest the loop, then the two coefficient banks by the correction, then
+the four TIE-record macros, flush with the south edge. The last 20 um at
+the SE corner stay clear for the core_clk root: a hard blockage with the
+rows under it cut short keeps cells out until the clock tree is built.
+
+Pins are placed by edge: the lanes on the west edge in lane order, lane 0
+northmost, each ``rx_clkN`` in the middle of its lane's group; the TIE
+stream on the east edge; AHB-Lite on the north edge with ``hclk`` in the
+middle; ``core_clk`` and ``core_rst_n`` at the east end of the south edge
+and the test ports at its west end. Signals route on M2 to M7. The grid
+has M1 and M2 rails, M5 and M6 straps, M8 and M9 straps that are the
+block's supply pins, and grids over each macro's M4 pins.
+
+Sizing
+------
+
+SLOTS can be 3, 4 or 5. Trial synthesis counted 127,217 cells at 3,
+139,450 at 4 and 153,769 at 5, all far above the planned 48,000, so
+SLOTS is 3, the nearest. Three slots give 2.7 G edges/s of capacity
+against the lanes' 2.4 G edges/s. A batch may then span 2,048 ticks, so
+that three edges of two consecutive windows still fit in one batch. The
+largest units are the edge queue, the correction, the loop filter and the
+output queue, mostly flip-flops with their hold multiplexers (ASAP7 has
+no enable flop) and the multipliers.
