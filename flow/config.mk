@@ -69,10 +69,11 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Timing repair
-# The floorplan stage's setup repair is skipped by a margin that every endpoint meets. It has no wires to
+# The floorplan stage's setup repair is skipped by a margin that every endpoint meets (20 ns: before any
+# buffering the head buffer's fan-out read -7.4 ns, and a 2 ns margin left the repair circling). It has no wires to
 # judge, and at 140,000 cells it was still running after half an hour. Later repairs work on the worst 5%
 # of failing endpoints, for run time.
-do-2_1_floorplan: export SETUP_SLACK_MARGIN = -2000
+do-2_1_floorplan: export SETUP_SLACK_MARGIN = -20000
 export TNS_END_PERCENT = 5
 
 # Placement
