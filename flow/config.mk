@@ -44,12 +44,6 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
-# Adders and multipliers are mapped as prefix adders (Han-Carlson) and Booth multipliers. With the plain
-# mapping the repack's 48-bit compares came out as ripple chains, and placement read -1.05 ns on
-# core_clk; with these the same RTL read -0.108 ns, at 5% fewer cells. OpenROAD must then keep the
-# hierarchy that the operator modules bring.
-export SYNTH_WRAPPED_OPERATORS = 1
-export OPENROAD_HIERARCHICAL = 1
 
 # Floorplan
 # Trial synthesis gave 16,807 um2 of cells. With 8,707 um2 of SRAMs at 52% the core needs 49,065 um2, which

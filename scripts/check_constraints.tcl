@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db {*}[hier_options] $::env(RESULTS_DIR)/3_place.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set mode $::env(CHECK_MODE)
