@@ -50,13 +50,23 @@ area without macros.
      - not run
      - 128,609, 15,700
      - placement.rst
-   * - wrapped
+   * - wrapped (invalid: 15,495 registers unclocked)
      - same RTL, 3, wrapped operators
-     - placement repair
+     - detailed placement
      - -0.108
      - -39.7
      - not judged
      - not run
      - not run
      - 121,883, 15,300
+     - placement.rst
+   * - base (the landing's CI flow)
+     - 541fc07, 3
+     - detailed placement, checks
+     - -0.626
+     - -688.1
+     - not judged
+     - not run
+     - not run
+     - 133,523, 16,159
      - placement.rst

@@ -25,12 +25,13 @@ core_clk target. Figures name the run that gave them (records in `runs/`).
 | Sustained throughput (workload run) | at least 2.4 values/ns | 2.4008 | bench, `test=workload` |
 | Capacity (all rx clocks at 1.111 ns) | at least 2.4 values/ns | 2.6991 | bench, `test=capacity` |
 | Bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only design,bench` |
-| Mutants caught | signoff's bars | passed (5 survivors listed) | `signoff run --only mutants` |
+| Mutants caught | signoff's bars | passed, 3 survivors | `signoff run --only mutants` |
 | Line and branch coverage | 90% | passed | `signoff run --only coverage` |
-| Cells | planned 48,000, ceiling 144,000 synthesized | 127,217 at SLOTS = 3 | trial synthesis |
-| core_clk setup WNS after placement (func, SS, 5% OCV) | at least -0.056 ns | see `runs/README.rst` | placement runs |
-| Starting utilization, aspect ratio | 52%, 1.6:1 | 51.7%, 1.59:1 | floorplan |
-| SLVT share | at most 25% | 17.3% | placement |
+| Cells | planned 48,000, ceiling 144,000 synthesized | 133,523 at SLOTS = 3 | placement run `base` |
+| core_clk setup WNS after placement (func, SS, 5% OCV) | at least -0.056 ns | -0.626 ns (2,910 endpoints) | placement run `base` |
+| rx_clk and hclk setup after placement | met | +0.246 ns, +0.786 ns | placement run `base` |
+| Starting utilization, aspect ratio | 52%, 1.6:1 | 52.8% after the scan swap, 1.59:1 | placement run `base` |
+| SLVT share | at most 25% | 20.4% | placement run `base` |
 | Routing layers | M1 to M7, M8 and M9 for power | set; not routed yet | |
 | core_clk insertion and skew, rx_clk insertion and capture skew | 350/80 ps, 150/20 ps | not built yet | |
 | Static IR drop | 2.5% per rail | not run | |
