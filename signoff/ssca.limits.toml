@@ -92,11 +92,19 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 # Throughput: TIE values per ns. Sustained at full lane load (the
-# workload run), and the core's capacity with the lanes never the limit.
+# workload run), and the core's capacity with the lanes never the limit:
+# 3 slots at 900 MHz give 2.7, less the run's start and drain.
 [[goal]]
 figure = "bench_sustained_gps"
 min = 2.4
 
 [[goal]]
 figure = "bench_capacity_gps"
-min = 2.4
+min = 2.65
+
+# Outline fixed at RTL freeze: die 284.526 x 180.36 um, from the frozen
+# netlist at the 52% starting utilization and 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 51310
+max = 51325
