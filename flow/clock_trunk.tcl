@@ -281,7 +281,9 @@ foreach iterm $macro_pins {
 set index 0
 foreach group $pin_groups {
     lassign $group x y pins
-    set cell [expr {[llength $pins] > 2 ? "BUFx12f_ASAP7_75t_SL" : "BUFx6f_ASAP7_75t_SL"}]
+    # Each SRAM clock pin is about 25 fF. With BUFx12f on four register-file pins, run base's placement gave
+    # 81 ps of slew, over the 60 ps that sign-off allows at TT.
+    set cell [expr {[llength $pins] > 2 ? "BUFx24_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
     set net [ssca_clock::buffer core_macro_$index $cell $x $y [ssca_clock::nearest $quadrant_nets $x $y]]
     foreach iterm $pins {
         $iterm connect $net

@@ -43,6 +43,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 
 
 # Floorplan
@@ -71,6 +72,15 @@ do-2_1_floorplan: export SETUP_SLACK_MARGIN = -20000
 export TNS_END_PERCENT = 5
 do-4_1_cts do-5_1_grt: export TNS_END_PERCENT = 100
 
+# Run base lost 42 ps of setup between global routing and the extracted sign-off, and its hold at the SRAM
+# inputs and scan inputs moved by up to 45 ps. The repairs after the tree and after global routing aim
+# that far past zero. Slew and capacitance are repaired 15% and 10% inside the limits, because 67 pins
+# of run base (worst 0.350 ns) went over 0.32 ns once routed.
+do-4_1_cts do-5_1_grt: export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
+
 # Reports
 # The stock metrics reports time from every input, and an input that gates a clock (scan_en at the clock
 # gates) ahead of the mean-arrival reference makes such a report run without end.
@@ -92,7 +102,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk}
 
 # Routing

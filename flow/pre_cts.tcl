@@ -7,12 +7,15 @@ foreach blockage [$block getBlockages] {
     if {[$box xMax] != [$core xMax] || [$box yMin] != [$core yMin]} {
         continue
     }
+    # Only the rows that the keep-out cut short end within a site of its edge. Rows that end at a south-row
+    # SRAM stay as they are, or they would run under the macros.
     foreach row [$block getRows] {
         set row_box [$row getBBox]
-        if {[$row_box yMin] >= [$box yMax] || [$row_box yMax] <= [$box yMin] || [$row_box xMax] > [$box xMin]} {
+        set site [$row getSite]
+        set short_by [expr {[$box xMin] - [$row_box xMax]}]
+        if {[$row_box yMin] >= [$box yMax] || [$row_box yMax] <= [$box yMin] || $short_by < 0 || $short_by >= [$site getWidth]} {
             continue
         }
-        set site [$row getSite]
         set sites [expr {([$core xMax] - [$row_box xMin]) / [$site getWidth]}]
         set name [$row getName]
         set origin [$row getOrigin]
