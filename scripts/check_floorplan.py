@@ -1,17 +1,24 @@
 """Holds the floorplan and the placed design to the block's floorplan and scan targets (run under openroad -python)."""
 
 import argparse
+import itertools
+import math
 import os
 import re
 import sys
 
 import odb
 
+from pin_order import COLUMNS, EDGES, port_positions
+
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.05
 CLOCK_KEEPOUT = 20.0
 SLVT_SHARE = 0.25
 TOP_ROUTING_LAYER = "M7"
+
+PIN_ORDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "pin_order.csv")
+CORE_CLOCK_REACH = 20.0
 
 CHAIN_CLOCKS = ["rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "hclk"] + ["core_clk"] * 11
 
@@ -279,11 +286,136 @@ def check_chains(block):
     check(not missing, f"every scan flop on a chain ({missing} of {len(flops)} left out)")
 
 
+def strap_spans(block, net_name):
+    spans = []
+    net = block.findNet(net_name)
+    if net is None:
+        return spans
+    for wire in net.getSWires():
+        for shape in wire.getWires():
+            if shape.isVia() or shape.getTechLayer().getName() != "M5":
+                continue
+            spans.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return spans
+
+
+def check_strapped_rows(block):
+    # A row that no M5 strap pair crosses leaves its rails, taps and cells without supply.
+    straps = {name: strap_spans(block, name) for name in ("VDD", "VSS")}
+    check(all(straps.values()), "M5 straps of VDD and VSS present")
+    rows_by_y = {}
+    unstrapped = []
+    for row in block.getRows():
+        box = row.getBBox()
+        fed = all(any(x0 >= box.xMin() and x1 <= box.xMax() and y0 <= box.yMax() and y1 >= box.yMin()
+                      for x0, y0, x1, y1 in spans) for spans in straps.values())
+        rows_by_y.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), fed))
+        if not fed:
+            unstrapped.append(row)
+    sample = ", ".join(f"{row.getName()} at x {microns(block, row.getBBox().xMin()):.2f}" for row in unstrapped[:4])
+
+    # A row under a macro puts cells in the gaps between abutting macros, where no strap can reach.
+    outlines = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    covered = [row.getName() for row in block.getRows()
+               if any(row.getBBox().xMin() < box.xMax() and box.xMin() < row.getBBox().xMax()
+                      and row.getBBox().yMin() < box.yMax() and box.yMin() < row.getBBox().yMax() for box in outlines)]
+    check(not covered, f"no row under a macro ({len(covered)} are: {', '.join(covered[:4])})")
+    check(not unstrapped, f"every row crossed by a VDD and a VSS M5 strap ({len(unstrapped)} not: {sample})")
+
+    stranded = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        rows = rows_by_y.get(box.yMin(), [])
+        if not any(x0 <= box.xMin() and box.xMax() <= x1 and fed for x0, x1, fed in rows):
+            stranded.append(inst.getName())
+    check(not stranded, f"every standard cell on a strapped row ({len(stranded)} not: {', '.join(stranded[:4])})")
+
+
+def read_pin_order(path):
+    """The committed {port: (edge, order)}, and the lines that don't read as a port."""
+    committed = {}
+    unread = []
+    if not os.path.isfile(path):
+        return committed, [f"{path} not found"]
+    with open(path) as lines:
+        header = [next(lines, "").strip(), next(lines, "").strip()]
+        if not header[0].startswith("# ") or "scripts/pin_order.py" not in header[0]:
+            unread.append(f"line 1: {header[0]!r}")
+        if header[1] != ",".join(COLUMNS):
+            unread.append(f"line 2: {header[1]!r}")
+        for number, line in enumerate(lines, start=3):
+            fields = line.strip().split(",")
+            if (len(fields) != len(COLUMNS) or fields[1] not in EDGES or not fields[2].isdigit()
+                    or fields[0] in committed):
+                unread.append(f"line {number}: {line.strip()!r}")
+                continue
+            committed[fields[0]] = (fields[1], int(fields[2]))
+    return committed, unread
+
+
+def check_pin_order(block, path, label):
+    ports, problems = port_positions(block)
+    check(not problems, f"{label}: every port on one die edge ({len(problems)} not{': ' + problems[0] if problems else ''})")
+    committed, unread = read_pin_order(path)
+    check(bool(committed) and not unread,
+          f"{label}: {len(committed)} ports in {os.path.basename(path)} ({len(unread)} lines unread"
+          f"{': ' + unread[0] if unread else ''})")
+
+    missing = sorted(set(committed) - set(ports))
+    extra = sorted(set(ports) - set(committed))
+    moved = [name for name, place in committed.items()
+             if name in ports and (ports[name]["edge"], ports[name]["order"]) != place]
+    moved.sort(key=lambda name: ports[name]["edge"] == committed[name][0])
+    moved = [f"{name} {ports[name]['edge']} {ports[name]['order']}, committed {' '.join(map(str, committed[name]))}"
+             for name in moved]
+    check(not missing and not extra and not moved,
+          f"{label}: every port on its committed edge and in its committed order "
+          f"({len(missing)} missing, {len(extra)} not committed, {len(moved)} moved{': ' + moved[0] if moved else ''})")
+
+    def along(edge):
+        return sorted((name for name, port in ports.items() if port["edge"] == edge), key=lambda name: ports[name]["order"])
+
+    # Each interface alone on its edge
+    groups = [("lane", r"^(rx_clk\d|rx\d_.*)$", "west"), ("TIE", r"^tie_", "east"), ("AHB-Lite", r"^h", "north")]
+    for interface, pattern, edge in groups:
+        members = [name for name in ports if re.match(pattern, name)]
+        astray = [f"{name} on {ports[name]['edge']}" for name in members if ports[name]["edge"] != edge]
+        strangers = [name for name in along(edge) if not re.match(pattern, name)]
+        first = f": {(astray + strangers)[0]}" if astray or strangers else ""
+        check(bool(members) and not astray and not strangers,
+              f"{label}: {len(members)} {interface} ports, alone on the {edge} edge "
+              f"({len(astray)} elsewhere, {len(strangers)} others there{first})")
+
+    # Lanes in lane order from the north, each rx_clkN among its own lane's pins
+    west = along("west")
+    lane_of = {name: int(match.group(1)) for name in west if (match := re.match(r"^rx(?:_clk)?(\d)", name))}
+    sequence = [lane for lane, _ in itertools.groupby(lane_of[name] for name in west if name in lane_of)]
+    stray_clocks = []
+    for lane in range(4):
+        data = [index for index, name in enumerate(west) if lane_of.get(name) == lane and not name.startswith("rx_clk")]
+        clock = f"rx_clk{lane}"
+        if clock not in west or not data or not min(data) < west.index(clock) < max(data):
+            stray_clocks.append(clock)
+    check(sequence == [0, 1, 2, 3] and not stray_clocks,
+          f"{label}: lanes {' '.join(map(str, sequence))} from the north on the west edge, "
+          f"{4 - len(stray_clocks)} of 4 rx_clkN among their lane's pins")
+
+    die = box_of(block, block.getDieArea())
+    clock = ports.get("core_clk")
+    reach = math.hypot(die[2] - clock["x"], die[1] - clock["y"]) if clock else math.inf
+    check(reach <= CORE_CLOCK_REACH,
+          f"{label}: core_clk {reach:.1f} um from the SE die corner (at most {CORE_CLOCK_REACH:.0f})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--final", help="routed database, whose rows are checked again after the tree step")
+    parser.add_argument("--pin-order", default=PIN_ORDER, help="committed pin order, written by scripts/pin_order.py")
     arguments = parser.parse_args()
     if not os.path.isfile(arguments.config):
         sys.exit(f"check_floorplan: {arguments.config} not found")
@@ -298,7 +430,13 @@ def main():
     check_keepout(placed)
     check_pins(placed)
     check_cells(placed)
+    check_strapped_rows(placed)
+    if arguments.final:
+        check_strapped_rows(load(arguments.final))
     check_chains(placed)
+    check_pin_order(placed, arguments.pin_order, "placed")
+    if arguments.final:
+        check_pin_order(load(arguments.final), arguments.pin_order, "final")
 
     if failures:
         sys.exit(f"check_floorplan: {len(failures)} checks failed")

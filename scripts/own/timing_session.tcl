@@ -1,4 +1,4 @@
-# One corner, one database and the functional constraints, for the timing scripts in this folder
+# One corner, one database and the constraints of one mode, for the timing scripts in this folder
 
 foreach name {CHECK_ODB CHECK_CORNER CHECK_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -23,6 +23,14 @@ if {![dict exists $corner_tags $corner]} {
     error "CHECK_CORNER is $corner, not slow or fast"
 }
 set corner_tag [dict get $corner_tags $corner]
+
+set mode func
+if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
+    set mode $::env(CHECK_MODE)
+}
+if {$mode ni {func shift}} {
+    error "CHECK_MODE is $mode, not func or shift"
+}
 
 set project_dir [file normalize [file join [file dirname [info script]] .. ..]]
 set flow_home /opt/orfs/flow
@@ -121,11 +129,11 @@ if {$spef_file ne ""} {
     set parasitics "estimated from placement, no SPEF"
 }
 
-# Functional constraints with the clocks propagated
+# Constraints of the mode with the clocks propagated
 # The constraints source their parts relative to the project root.
 cd $project_dir
 set ::clock_tree_built 1
-read_sdc constraints/ssca_func.sdc
+read_sdc constraints/ssca_$mode.sdc
 foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} {
         error "clock [get_name $clock] is not propagated"
