@@ -116,7 +116,7 @@
       "+test=backpressure",
       "+test=pattern",
       "+test=gap",
-      "+test=lanes",
+      "+test=lanes +offset=3",
       "+test=resets",
       "+test=reset_min +seed=1",
       "+test=records",

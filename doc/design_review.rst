@@ -201,3 +201,62 @@ Second review
      - medium
      - Upper bound L x 2^k at most 2^24, with an ERROR response.
      - ``test=ssc`` (illegal writes)
+
+Verification after freeze
+-------------------------
+
+These came from bench, mutant and parameter runs on the frozen RTL, so
+none of them changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - V1
+     - A lane four windows ahead of the last lane, with its clock 0.97 of a
+       period early, overran its 8-entry FIFO and lost about one record in
+       ten windows, each shown only as a skip in ``SEQ_ERR``.
+     - medium
+     - None in the RTL. The supported offset is three windows at any
+       phase, derived from the FIFO depth and the crossing latency
+       (specification, "Merge and acceptance"). Four hold only while the
+       leading clock is less than two thirds of a period early.
+     - ``test=lanes,offset=3``: three windows ahead, 0 of 588 records lost
+       and ``SEQ_ERR`` 2. Four ahead, 13 lost and ``SEQ_ERR`` 15, edge
+       record in order
+   * - V2
+     - Mutant survivor: bit 3 of ``drain_count + 1'b1`` inverted
+       (``ssca_estimator.sv`` line 191) makes the drain wait 16 core
+       cycles instead of 8.
+     - low
+     - None. The profile is unchanged and the estimator finishes 8.9 ns
+       later, a duration that no document fixes (``tb/README.rst``).
+     - ``signoff run --only mutants``, survivor 92; control 18 of 20
+       caught, all 30 of 30
+   * - V3
+     - Mutant survivor: ``!req_seen`` stuck at 1 in ``BRIDGE_WAIT_LOW``
+       (``ssca_regfile.sv`` line 190) lets the register file leave a core
+       reset without waiting for the bridge request to fall.
+     - low
+     - None. After a core reset of the documented length the request is
+       low at least 19 ns before the core leaves reset, so only a shorter
+       reset could tell them apart (``tb/README.rst``).
+     - ``signoff run --only mutants``, survivor 105
+   * - V4
+     - SLOTS = 5 failed the TIE record's bank assertion
+       (``ssca_records_store.sv`` line 171) in 11 of 12 runs. The TIE
+       record is built with four banks (``ssca_records.sv`` line 110), so
+       a batch of five values needs one bank twice, and a capture would
+       lose the fifth value.
+     - medium
+     - SLOTS is documented as 3 or 4. The smallest RTL fix is a TIE record
+       with at least SLOTS banks, ``.BANKS (SLOTS > 4 ? 8 : 4)``, which
+       doubles its macros at 5. A copy of the RTL with that line passed
+       all 12 runs at SLOTS = 5; it is not applied while the RTL is frozen.
+     - ``tests/slots/run_slots.py``: SLOTS 3 and 4, 12 of 12 pass;
+       SLOTS 5, 1 of 12

@@ -92,6 +92,37 @@ The merge emits windows in increasing order. Each emitted window's valid
 edges, with time ``T = {Wx, stamp[9:0]}``, are sorted by place and then
 by lane, and are accepted or refused together (interface page).
 
+**Lane offset.** The lanes may run up to three windows apart. The merge
+waits for the last lane, so a lane that runs ahead keeps its records in
+its 8-entry FIFO meanwhile. Let ``d`` be its lead in rx cycles, the time
+by which it samples a window before the last lane samples the same one
+(``K`` windows ahead with its clock earlier by part of a period gives
+``K <= d < K + 1``). The leading lane writes its record ``w + 8`` into
+the entry of its record ``w``, which is freed when the merge takes record
+``w - 1`` and loads ``w`` into the head register. That happens one core
+cycle after the merge emits window ``w - 2``. The last lane's record
+``w - 2`` is written one rx cycle after it is sampled, its write pointer
+passes the synchronizer within two core cycles, and loading the head
+register, emitting the window and taking ``w - 1`` take one core cycle
+each. The freed read pointer then crosses two rx flops, so it must reach
+the synchronizer before the leading lane samples ``w + 7``. With ``T``
+the rx period and ``Tc`` the core period, no record is lost while
+
+::
+
+    T + 5 Tc < (9 - d) T,   that is   d < 8 - 5 Tc / T
+
+With 600 MHz lanes and a 900 MHz core, ``d`` must stay below 4.67. Three
+windows therefore hold at any phase between the lanes' clocks, and four
+only while the leading clock is less than two thirds of a period early.
+Beyond that the leading lane finds its FIFO full and drops a record. The
+merge sees the lane skip a window, counts it in ``SEQ_ERR`` and emits the
+window without that lane's edge, so the order is kept, but records go on
+being dropped for as long as the lane stays that far ahead. The bound
+assumes that the merge keeps pace with the last lane, which holds for
+lanes slower than the core; we give no figure for lanes at the core's
+rate.
+
 Batches
 ~~~~~~~
 
@@ -447,11 +478,19 @@ block's supply pins, and grids over each macro's M4 pins.
 Sizing
 ------
 
-SLOTS can be 3, 4 or 5. Trial synthesis counted 127,217 cells at 3,
-139,450 at 4 and 153,769 at 5, all far above the planned 48,000, so
-SLOTS is 3, the nearest. Three slots give 2.7 G edges/s of capacity
-against the lanes' 2.4 G edges/s. A batch may then span 2,048 ticks, so
-that three edges of two consecutive windows still fit in one batch. The
-largest units are the edge queue, the correction, the loop filter and the
-output queue, mostly flip-flops with their hold multiplexers (ASAP7 has
-no enable flop) and the multipliers.
+SLOTS can be 3 or 4 as the RTL stands. Trial synthesis counted 127,217
+cells at 3, 139,450 at 4 and 153,769 at 5, all far above the planned
+48,000, so SLOTS is 3, the nearest. Three slots give 2.7 G edges/s of
+capacity against the lanes' 2.4 G edges/s. A batch may then span 2,048
+ticks, so that three edges of two consecutive windows still fit in one
+batch. The largest units are the edge queue, the correction, the loop
+filter and the output queue, mostly flip-flops with their hold
+multiplexers (ASAP7 has no enable flop) and the multipliers.
+
+Every bench run passes at SLOTS = 3 and at 4, each against cases
+generated for its value (``tests/slots/run_slots.py``). At 5 a batch can
+carry five TIE values, but the TIE record in ``ssca_records`` has four
+banks that take one write each a cycle. Its bank assertion then fails in
+every run with full-rate traffic, and a capture would lose the fifth
+value of such a batch. Eight TIE-record banks at SLOTS = 5 would remove
+the limit.

@@ -51,11 +51,12 @@ module ssca_tb;
 
   // Run settings
   localparam string TEST_NAMES [12] = '{"workload", "capacity", "ssc", "backpressure", "pattern", "gap", "lanes", "resets", "reset_min", "records", "ahb", "signal_loss"};
-  localparam int TEST_LIMITS_NS [12] = '{80_000, 40_000, 200_000, 300_000, 40_000, 100_000, 40_000, 60_000, 100_000, 100_000, 40_000, 60_000};
+  localparam int TEST_LIMITS_NS [12] = '{80_000, 40_000, 200_000, 300_000, 40_000, 100_000, 100_000, 60_000, 100_000, 100_000, 40_000, 60_000};
 
   string test_name = "";
   int test_number = -1;
   int unsigned seed = 1;
+  int lane_offset = 3;
   int core_period_ps = 1111;
   int rx_period_ps = 1666;
   int hclk_period_ps = 4000;
@@ -92,15 +93,21 @@ module ssca_tb;
   bit rx_running [4] = '{default: 1};
   bit pending_valid [4] = '{default: 0};
   bit pending_late [4] = '{default: 0};
+  int pending_index [4] = '{default: 0};
+  int newest_index [4] = '{default: -1_000_000};
   int sent_total [4] = '{default: 0};
   int sent_settled [4] = '{default: 0};
   int late_sent [4] = '{default: 0};
+  int lost [4] = '{default: 0};
   bit settled [4] = '{default: 0};
   int cursor [4] = '{default: 0};
   bit traffic_on [4] = '{default: 0};
   int traffic_density [4] = '{default: 100};
 
-  // A negative shift is held for exactly one record, which then repeats a window already emitted
+  // A stretch lengthens the lane's next low phase once and so moves its clock for the rest of the run
+  int stretch_ps [4] = '{default: 0};
+
+  // A record whose window the lane has already sent repeats one that the merge has emitted, so it is late
   int window_shift [4] = '{default: 0};
   bit from_case = 0;
   int first_line = -PRE_LINES;
@@ -234,7 +241,8 @@ module ssca_tb;
     rx_polarity[lane] = record[22];
     rx_stamp[lane] = record[21:0];
     pending_valid[lane] = record[23];
-    pending_late[lane] = window_shift[lane] < 0;
+    pending_index[lane] = n + window_shift[lane];
+    pending_late[lane] = pending_index[lane] <= newest_index[lane];
   endfunction
 
   // Each lane presents its record at the falling edge, centred on the rising edge that samples it.
@@ -244,6 +252,7 @@ module ssca_tb;
   for (genvar l = 0; l < 4; l++) begin : lane
     initial begin
       int phase_ps;
+      int low_ps;
 
       wait (clocks_on);
       phase_ps = 100 + (rx_period_ps * l + 2) / 4;
@@ -254,6 +263,8 @@ module ssca_tb;
         line[l]++;
         if (rx_running[l]) begin
           rx_clock[l] = 1;
+          if (pending_index[l] > newest_index[l])
+            newest_index[l] = pending_index[l];
           if (pending_valid[l]) begin
             sent_total[l]++;
             if (pending_late[l])
@@ -269,7 +280,9 @@ module ssca_tb;
         #((rx_period_ps / 2) / 1000.0);
         rx_clock[l] = 0;
         present(l, line[l] + 1);
-        #((rx_period_ps - rx_period_ps / 2) / 1000.0);
+        low_ps = rx_period_ps - rx_period_ps / 2 + stretch_ps[l];
+        stretch_ps[l] = 0;
+        #(low_ps / 1000.0);
       end
     end
   end
@@ -585,6 +598,7 @@ module ssca_tb;
       sent_total[l] = 0;
       sent_settled[l] = 0;
       late_sent[l] = 0;
+      lost[l] = 0;
     end
   endtask
 
@@ -837,8 +851,9 @@ module ssca_tb;
       if (accepted[l] > sent_total[l] - late_sent[l])
         fail($sformatf("%s: lane %0d accepted %0d edges, only %0d sent and %0d of them late", where, l, accepted[l],
                        sent_total[l], late_sent[l]));
-      if (accepted[l] < sent_settled[l])
-        fail($sformatf("%s: lane %0d accepted %0d edges, %0d sent while settled", where, l, accepted[l], sent_settled[l]));
+      if (accepted[l] < sent_settled[l] - lost[l])
+        fail($sformatf("%s: lane %0d accepted %0d edges, %0d sent while settled and %0d of them lost", where, l,
+                       accepted[l], sent_settled[l], lost[l]));
       if (!refusals_allowed && refused != 0)
         fail($sformatf("%s: lane %0d refused %0d edges", where, l, refused));
     end
@@ -1029,6 +1044,83 @@ module ssca_tb;
     case_readback(1);
   endtask
 
+  // Lane offset
+  // The lane runs offset windows ahead of the others for a while and then falls back. It skips
+  // windows once and then repeats offset windows, which are late, so its SEQ_ERR counts 2 when no
+  // record is lost.
+  task automatic run_ahead(int lane, int offset, int windows);
+    wait_lane_edge(lane);
+    window_shift[lane] = offset;
+    wait_lines(windows);
+    wait_lane_edge(lane);
+    window_shift[lane] = 0;
+  endtask
+
+  // Generated places lie 120 to 135 ticks into each lane's quarter of the window
+  task automatic check_edge_order(string where, int entries);
+    logic [31:0] time_low;
+    logic [31:0] previous;
+    logic [31:0] step;
+
+    for (int k = 0; k < entries; k++) begin
+      read_register(EDGE_RECORD + 16'(8 * k), time_low);
+      step = time_low - previous;
+      if (k > 0 && (step == 0 || step[31]))
+        fail($sformatf("%s: edge record %0d at time 0x%08h follows 0x%08h", where, k, time_low, previous));
+      if (time_low[7:0] < 8'd120 || time_low[7:0] > 8'd135)
+        fail($sformatf("%s: edge record %0d has place %0d", where, k, time_low[9:0]));
+      previous = time_low;
+    end
+  endtask
+
+  // Within the offset every record arrives. One window beyond it the lane must lose records, and
+  // each gap must show in SEQ_ERR with the windows still in order.
+  task automatic check_offset(int lane, int offset, bit beyond);
+    localparam int EPISODE = 128;
+    logic [31:0] accepted;
+    logic [31:0] late;
+    logic [31:0] sequence_errors;
+    int missing;
+    int gaps;
+    string where;
+
+    where = $sformatf("lane %0d %0d windows ahead", lane, offset);
+    drain();
+    clear_counters();
+    clear_tallies();
+    traffic(1);
+    wait_lines(16);
+    write_register(REC_CTRL, 32'h1);
+    wait_lines(8);
+    run_ahead(lane, offset, EPISODE);
+    wait_lines(400);
+    expect_register(REC_CTRL, 32'h0000_0300);
+    drain();
+
+    read_register(lane_register(ACCEPTED, lane), accepted);
+    read_register(lane_register(LATE, lane), late);
+    read_register(lane_register(SEQ_ERR, lane), sequence_errors);
+    missing = sent_total[lane] - int'(late) - int'(accepted);
+    gaps = int'(sequence_errors) - 2;
+    $display("%s: %0d sent, %0d late, %0d accepted, %0d lost, SEQ_ERR %0d", where, sent_total[lane], late, accepted,
+             missing, sequence_errors);
+    if (!beyond && (missing != 0 || gaps != 0 || late != 32'(offset)))
+      fail($sformatf("%s: %0d records lost, SEQ_ERR %0d, LATE %0d", where, missing, sequence_errors, late));
+    if (beyond && (missing < 1 || gaps < 1 || gaps > missing || late > 32'(offset)))
+      fail($sformatf("%s: %0d records lost, SEQ_ERR %0d, LATE %0d, expected a loss with every gap counted", where,
+                     missing, sequence_errors, late));
+    for (int l = 0; l < 4; l++) begin
+      expect_register(lane_register(TIMEOUT, l), 32'h0);
+      if (l != lane) begin
+        expect_register(lane_register(LATE, l), 32'h0);
+        expect_register(lane_register(SEQ_ERR, l), 32'h0);
+      end
+    end
+    lost[lane] = missing;
+    check_counts(where);
+    check_edge_order(where, 4 * (EPISODE + 32));
+  endtask
+
   task automatic test_lanes();
     logic [31:0] late;
     logic [31:0] time_low;
@@ -1163,6 +1255,13 @@ module ssca_tb;
     expect_register(TIE_RECORD, 32'h0);
     drain();
     check_counts("first join after every lane left");
+
+    // Lane 3's clock is held back once, so that lane 0 leads it by 0.97 of a period, the worst phase
+    // for a lane that runs ahead
+    stretch_ps[3] = rx_period_ps * 97 / 100 - (3 * rx_period_ps + 2) / 4;
+    wait_lines(4);
+    check_offset(0, lane_offset, 0);
+    check_offset(0, lane_offset + 1, 1);
   endtask
 
   task automatic test_resets();
@@ -1844,6 +1943,7 @@ module ssca_tb;
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    void'($value$plusargs("offset=%d", lane_offset));
     if ($value$plusargs("period_ns=%f", period_ns))
       core_period_ps = int'(period_ns * 1000.0);
     $display("test %s, seed %0d, core period %0d ps", test_name, seed, core_period_ps);
