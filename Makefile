@@ -11,7 +11,7 @@ RESULTS = $(WORK_HOME)/results/asap7/ssca/$(FLOW_VARIANT)
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route final signoff own-checks cases check-place test early
+.PHONY: synth floorplan place cts route eco final signoff own-checks cases check-place test early
 
 synth:
 	$(ORFS) synth
@@ -25,10 +25,24 @@ place:
 cts:
 	$(ORFS) cts
 
+# Detailed routing of the whole block peaks at about 45 GB on 8 threads (run base), so the route step
+# stops at once on a machine without that much memory and swap.
+ROUTE_MEMORY_GB = 56
+
 route:
+	@awk -v need=$(ROUTE_MEMORY_GB) '/^(MemTotal|SwapTotal):/ { kb += $$2 } \
+		END { if (kb < need * 1048576) { printf "route: detailed routing needs %d GB of memory and swap, this machine has %.0f GB\n", need, kb / 1048576; exit 1 } }' /proc/meminfo
 	$(ORFS) route
 
-final:
+# ECO on the routed database (flow/eco.tcl): repairs against extracted parasitics in both modes, then a
+# local reroute. Its result replaces the routed database that the final stage reads.
+eco: route
+	if [ ! -e $(RESULTS)/5_4_eco.odb ] || [ $(RESULTS)/5_3_fillcell.odb -nt $(RESULTS)/5_4_eco.odb ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
+	fi
+
+final: eco
 	$(ORFS) finish
 
 # Sign-off, then our own checks of what signoff does not measure. Every step runs, and the target fails if any failed.
@@ -43,12 +57,21 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 own-checks:
 	mkdir -p $(OWN)
+	rm -f $(OWN)/lane_capture_*.rpt
 	status=0; \
 	for corner in slow fast; do \
 		export CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef CHECK_CORNER=$$corner; \
 		CHECK_REPORT=$(OWN)/clock_tree_$$corner.rpt $(OPENROAD) scripts/own/clock_tree.tcl || status=1; \
-		CHECK_REPORT=$(OWN)/lane_capture_$$corner.rpt $(OPENROAD) scripts/own/lane_capture.tcl || status=1; \
+		for mode in func shift; do \
+			CHECK_MODE=$$mode CHECK_REPORT=$(OWN)/lane_capture_$${corner}_$$mode.rpt \
+				$(OPENROAD) scripts/own/lane_capture.tcl || status=1; \
+		done; \
 	done; \
+	python3 scripts/own/lane_table.py --reports $(OWN) --odb $(RESULTS)/6_final.odb \
+		--output $(OWN)/lane_table.rpt || status=1; \
+	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py --config flow/config.mk \
+		--floorplan $(RESULTS)/2_1_floorplan.odb --placed $(RESULTS)/3_place.odb --final $(RESULTS)/6_final.odb \
+		> $(OWN)/floorplan.rpt || status=1; \
 	openroad -python -no_init -no_splash -exit scripts/own/cell_usage.py --odb $(RESULTS)/6_final.odb \
 		--max-utilization 0.70 --report $(OWN)/cell_usage.rpt || status=1; \
 	python3 tests/scan_shift/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
