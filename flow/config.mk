@@ -72,12 +72,12 @@ do-2_1_floorplan: export SETUP_SLACK_MARGIN = -20000
 export TNS_END_PERCENT = 5
 do-4_1_cts do-5_1_grt: export TNS_END_PERCENT = 100
 
-# Run base lost 42 ps of setup between global routing and the extracted sign-off, and its hold at the SRAM
-# inputs and scan inputs moved by up to 45 ps. The repairs after the tree and after global routing aim
-# that far past zero. Slew and capacitance are repaired 15% and 10% inside the limits, because 67 pins
-# of run base (worst 0.350 ns) went over 0.32 ns once routed.
+# Run base lost 42 ps of setup between global routing and the extracted sign-off, so the repairs after the
+# tree and after global routing aim that far past zero. Hold keeps a 10 ps margin: at 20 ps the tree step
+# found 11,044 endpoints to buffer, nearly all of them scan links. Slew and capacitance are repaired 15% and
+# 10% inside the limits, because 67 pins of run base (worst 0.350 ns) went over 0.32 ns once routed.
 do-4_1_cts do-5_1_grt: export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
 
