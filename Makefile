@@ -11,7 +11,7 @@ RESULTS = $(WORK_HOME)/results/asap7/ssca/$(FLOW_VARIANT)
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route eco final signoff own-checks cases check-place test early
+.PHONY: synth floorplan place cts route eco final signoff own-checks handoff cases check-place test early
 
 synth:
 	$(ORFS) synth
@@ -78,6 +78,11 @@ own-checks:
 		--work $(OWN)/scan_shift || status=1; \
 	python3 tests/reset_sim/run_reset_sim.py $(RESULTS)/6_final.v --work $(OWN)/reset_sim || status=1; \
 	exit $$status
+
+# Hand-off views of one run's final database in build/handoff (flow/handoff). HANDOFF_JOBS=1 runs one
+# OpenROAD session at a time.
+handoff:
+	FLOW_HOME=$(FLOW_HOME) flow/handoff/handoff.sh $(RESULTS) build/handoff $(FLOW_VARIANT)
 
 cases:
 	python3 model/make_cases.py --out tests/cases

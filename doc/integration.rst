@@ -2,26 +2,232 @@ Integration notes
 =================
 
 These notes are for the team that places four Chipinge-SSCA blocks in
-the analysis ASIC, one per input channel.
+the analysis ASIC, one for each input channel. The block is a hard macro
+of 284.526 x 180.36 um. The four sampler lanes come in on the west edge,
+the TIE stream leaves on the east edge and AHB-Lite comes in on the north
+edge. ``core_clk`` enters at the east end of the south edge, and the
+supply is taken from the block's own M8 and M9 straps.
 
-Clocks and resets
------------------
+The figures come from run base, the routed block that the whole sign-off
+run judged (``runs/signoff.rst``). That block is not signed off yet (see
+`Known limits`_), so each topic keeps its figures in one table, which is
+updated with the next run. Every timing figure rests on the SRAM macros'
+Liberty files, which are typical only, and is therefore an estimate.
 
-``core_clk`` enters at the SE corner of the block, where the clock
-generator sits, and must run at 900 MHz or less. Each ``rx_clkN`` is the
+Pins
+----
+
+The order of the pins along each edge is given in ``doc/pin_order.csv``.
+The block has 362 signal pins, each a 0.024 x 0.24 um shape on the
+outline, and the two supply pins described under `Supply`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West
+     - The four lanes, lane 0 northmost, each ``rx_clkN`` among its
+       lane's stamp pins
+     - M4
+   * - East
+     - ``tie_data``, with ``tie_ready`` and ``tie_valid`` in the middle
+     - M4
+   * - North
+     - AHB-Lite, ``hclk`` among the write data pins
+     - M5
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` at the
+       west end, ``core_rst_n`` and ``core_clk`` at the east end
+     - M5
+
+Clocks
+------
+
+The six clocks are asynchronous to each other, and the block needs no
+phase relation between them. ``core_clk`` comes from the clock generator
+at the SE corner and may run at 900 MHz at most. Each ``rx_clkN`` is the
 forwarded clock of its lane from the sampler die, and ``hclk`` is the
-fabric clock. The six clocks are asynchronous to each other and the
-block needs no phase relation between them.
+fabric clock. In scan shift every clock runs at 100 MHz.
 
-Every reset may be asserted and released at any time, in any order.
-Hold each one low for at least its minimum time in the interface page
-(32 ``core_clk`` cycles for ``core_rst_n``, 8 ``rx_clkN`` cycles for a
-lane, 2 ``hclk`` cycles for ``hresetn``) with the clocks running. The
-block needs no reset sequence: a lane whose clock is not running yet can
-be held in reset or simply left disabled in ``CTRL.LANE_EN``.
+The table gives the insertion delay from each clock pin to the clock pins
+of the registers and SRAMs, with an ideal edge at the pin and no OCV
+derate. The timing models hold the same delays.
 
-Start-up
---------
+.. list-table:: Clock insertion delay, run base (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Period, func / shift
+     - Sinks
+     - SS min / mean / max
+     - FF min / mean / max
+   * - ``core_clk``
+     - 1,111 / 10,000
+     - 15,111
+     - 317.2 / 355.2 / 441.1
+     - 205.7 / 233.4 / 299.2
+   * - ``rx_clk0``
+     - 1,666 / 10,000
+     - 238
+     - 92.9 / 95.9 / 99.6
+     - 56.9 / 59.5 / 63.1
+   * - ``rx_clk1``
+     - 1,666 / 10,000
+     - 238
+     - 89.3 / 92.7 / 94.5
+     - 53.6 / 56.7 / 59.1
+   * - ``rx_clk2``
+     - 1,666 / 10,000
+     - 238
+     - 89.1 / 91.6 / 93.2
+     - 53.1 / 56.0 / 58.0
+   * - ``rx_clk3``
+     - 1,666 / 10,000
+     - 238
+     - 88.9 / 90.5 / 92.2
+     - 54.1 / 55.7 / 57.5
+   * - ``hclk``
+     - 4,000 / 10,000
+     - 128
+     - 68.4 / 69.9 / 70.9
+     - 41.5 / 43.0 / 44.4
+
+The TIE and AHB budgets below count from the mean arrival at the block's
+registers, so the top should balance its own tree to that mean. For
+example, the histogram block's registers on the TIE stream should see
+``core_clk`` 355 ps (SS) or 233 ps (FF) after it reaches the block's
+pin. The registers at the TIE ports lie within 8 ps of the mean. Sign-off
+drives every pin with a BUFx4, which puts the mean ``core_clk`` arrival
+at 378 ps (SS) and 241 ps (FF), about 23 ps and 8 ps later than the table.
+
+Lane inputs
+-----------
+
+Each lane is single data rate and center-aligned. The sampler launches
+each record so that the rising edge of ``rx_clkN`` falls in the middle of
+the data eye. At the block's pins the lane's data must be valid from 400 ps
+before to 350 ps after each rising edge of its own ``rx_clkN``. At
+600 MHz that leaves 916 ps of the 1,666 ps period for the data to change,
+and the skew between a lane's clock and its data, through the sampler,
+the package and the top's routing, must stay inside it. Between lanes
+nothing is assumed beyond the sampler's common time base for the window
+number and the offset given under `Known limits`_. The capture flops sit
+right behind the pins on their own short ``rx_clkN`` tree, and the table
+shows how much of the window the block itself uses.
+
+.. list-table:: Lane pin window, run base, worst of the four lanes (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack
+     - Hold slack
+     - Valid window the block needs at the pins
+   * - SS
+     - +383.7
+     - +244.1
+     - 16 before to 106 after the edge
+   * - FF
+     - +373.2
+     - +280.1
+     - 27 before to 70 after the edge
+
+The needed window includes the 50 ps setup and 8 ps hold uncertainty of
+``rx_clkN``. It comes from ``make own-checks`` (``lane_capture``), which
+times the 24 data pins of each lane into their capture flops against the
+400/350 ps window.
+
+``rx_clkN`` must run during a lane reset. A joined lane whose clock stops
+leaves the merge after a timeout (see the interface page), and a lane
+whose clock is not running yet can be held in reset or left disabled in
+``CTRL.LANE_EN``.
+
+TIE stream and AHB-Lite
+-----------------------
+
+Both interfaces are budgeted from the mean clock arrival at the block's
+registers, as if the registers on both sides were clocked together. The
+hand-off constraints give the same budgets against the clock pins at
+each corner. For example, ``tie_ready`` may arrive 450 ps after the mean
+``core_clk`` arrival, and the reference register sees ``core_clk``
+403.6 ps after the pin at SS (its late arrival, with the OCV derate), so
+the SS constraints hold an input delay of 853.6 ps.
+
+.. list-table:: Interface budgets, run base (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - From the mean arrival, max / min
+     - At the clock pin, SS max / min
+     - At the clock pin, FF max / min
+     - Slack at SS, setup / hold
+     - Slack at FF, setup / hold
+   * - ``tie_ready`` (input)
+     - ``core_clk``
+     - 450 / 0
+     - 853.6 / 352.5
+     - 707.5 / 225.3
+     - +57.5 / +51.3
+     - +308.2 / +13.4
+   * - ``tie_valid``, ``tie_data`` (outputs)
+     - ``core_clk``
+     - 500 / 0
+     - 96.4 / -352.5
+     - 242.5 / -225.3
+     - +390.3 / +95.9
+     - +487.7 / +46.0
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``, ``hresetn`` (inputs)
+     - ``hclk``
+     - 1,800 / 0
+     - 1,898.3 / 83.4
+     - 1,856.3 / 48.2
+     - +1,618.1 / +35.7
+     - +1,829.5 / +12.8
+   * - ``hrdata``, ``hreadyout``, ``hresp`` (outputs)
+     - ``hclk``
+     - 1,800 / 0
+     - 1,701.7 / -83.4
+     - 1,743.7 / -48.2
+     - +1,941.9 / +91.0
+     - +2,020.0 / +44.0
+
+Output delays at the pin are the budget minus the arrival, so a negative
+minimum means the output must hold past the clock edge at the pin. Every
+port is specified with a BUFx4 driving it and 5 fF of load. ``tie_ready``
+has the least margin, 57 ps at SS, so the top must keep within its
+450 ps. ``htrans[0]`` drives nothing, because the slave reads only
+``htrans[1]``, and is left out of the slacks.
+
+Resets
+------
+
+Every reset may be asserted and released at any time and in any order,
+with the clocks running. The block needs no reset sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Entry into the block
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles, with ``rx_clkN`` and ``hclk`` running
+     - Asynchronous, through a two-flop synchronizer that the pin must
+       reach within 1,111 ps
+   * - ``rxN_rst_n``
+     - 8 ``rx_clkN`` cycles, with ``core_clk`` running
+     - Asynchronous, through a two-flop synchronizer that the pin must
+       reach within 1,666 ps
+   * - ``hresetn``
+     - 2 ``hclk`` cycles
+     - Synchronous to ``hclk``, with the AHB input budget
+
+In test mode the reset pins bypass their synchronizers and reach the
+flops directly, so the tester drives them while the clocks are stopped
+or held.
 
 A typical start-up, after the resets, is:
 
@@ -33,33 +239,208 @@ A typical start-up, after the resets, is:
 3. Write ``CTRL.LANE_EN`` = 0xF. The first record to arrive restarts the
    loop, and the first profile applies two spans later.
 
-Ports and budgets
------------------
+Scan
+----
 
-The pin order and sides are fixed by the floorplan: lanes on the west
-edge in lane order (lane 0 northmost) with each ``rx_clkN`` in the middle
-of its lane's pins, the TIE stream on the east edge, AHB-Lite on the
-north edge, ``core_clk`` and ``core_rst_n`` at the east end of the south
-edge and the test ports on the south edge. The timing budgets at the
-pins are in the constraints for each mode (``constraints/``).
+``test_mode`` and ``scan_en`` must be tied low in functional use. For
+scan shift, ``test_mode`` is held high for the whole test, every clock
+runs at 100 MHz and ``scan_en`` is timed on ``core_clk`` with 4,000 ps
+from the mean arrival. Each ``scan_in`` and ``scan_out`` has 4,000 ps
+from the mean arrival of its chain's clock. The block has 16 chains,
+each inside one clock domain, so they need no lockup latches. ASAP7's
+scan flop has only a QN output, so a chain of odd length inverts.
+
+.. list-table:: Scan chains, run base
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inverts
+   * - 0 to 3
+     - ``rx_clk0`` to ``rx_clk3``, one a lane
+     - 238
+     - no
+   * - 4
+     - ``hclk``
+     - 128
+     - no
+   * - 5, 7, 9, 11, 13, 15
+     - ``core_clk``
+     - 1,372
+     - no
+   * - 6, 8, 10, 12, 14
+     - ``core_clk``
+     - 1,371
+     - yes
+
+The order of the flops in each chain is written by the flow with every
+run (``scan_chains.txt`` beside the final database). Only shift is
+timed, and capture has no mode of its own in the constraints.
+
+Supply
+------
+
+The block's supply pins are the straps of its top two layers, VDD and
+VSS alternating, each 1.6 um wide at a 16.2 um pitch. The M9 straps run
+the full core height and the M8 straps the full core width. Positions
+are the lower or left edge of the first strap, from the die origin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Budget at the pins
-   * - Lanes
-     - Data valid 400 ps before and 350 ps after the rising edge of
-       ``rx_clkN`` at its pin
-   * - TIE stream
-     - Output delay 500 ps, ``tie_ready`` input delay 450 ps, from the
-       mean ``core_clk`` arrival
-   * - AHB-Lite
-     - Input and output delay 1,800 ps, from the mean ``hclk`` arrival
+   * - Layer
+     - Direction
+     - VDD straps
+     - VSS straps
+   * - M9
+     - vertical, y = 2.151 to 178.209 um
+     - 17, from x = 6.56 um
+     - 18, from x = 3.36 um
+   * - M8
+     - horizontal, x = 2.16 to 282.366 um
+     - 11, from y = 6.56 um
+     - 11, from y = 3.36 um
 
-Test
-----
+.. list-table:: Power, run base, TT, bench run ``test=workload`` (estimate)
+   :header-rows: 1
 
-``test_mode`` and ``scan_en`` must be tied low in functional use. In
-scan shift every clock runs at 100 MHz with ``test_mode`` high. The
-block has 16 scan chains, each inside one clock domain.
+   * - Part
+     - mW
+   * - SRAM macros
+     - 88.5
+   * - Clock tree
+     - 15.4
+   * - Registers
+     - 17.6
+   * - Combinational logic
+     - 17.5
+   * - Total, leakage 2.8 mW of it
+     - 138.9
+
+That is about 200 mA from the 0.7 V supply. The SRAM figure is what the
+macros' Liberty gives, so the total is an estimate. The static IR drop
+may be 2.5% on each rail. It was not computed for run base, because
+neither VDD nor VSS is in one piece there (see `Known limits`_).
+
+Keep-outs
+---------
+
+The abstract obstructs every layer from M1 to M9 over the whole outline,
+so the top neither places nor routes anything over the block. The top's
+supply connects to the M8 and M9 straps, and its signals end at the pins
+on the outline, M4 on the west and east edges and M5 on the north and
+south edges, so the tracks in front of the pins must stay open. The core
+lies 2.16 um inside the outline. ``core_clk`` enters at x = 271.8 um on
+the south edge, and the clock generator should sit next to it.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of one run's final database in
+``build/handoff/``, from ``build/flow/results/asap7/ssca/FLOW_VARIANT``
+(``make handoff FLOW_VARIANT=base``). On run base it took 12 minutes
+with two OpenROAD sessions at a time, each on one thread and about 2 GB.
+``HANDOFF_JOBS=1`` runs one session at a time, which took 28 minutes
+beside a detailed routing run. Each step's time and peak memory go to
+``steps.txt`` and each session's log to ``logs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ssca.gds``
+     - Layout, a copy of ``6_final.gds``
+   * - ``ssca.v``
+     - Final netlist, flat, a copy of ``6_final.v``
+   * - ``ssca.lef``
+     - Abstract from ``write_abstract_lef``, with every pin and the VDD
+       and VSS straps on M8 and M9
+   * - ``ssca_ss.spef``, ``ssca_ff.spef``
+     - Parasitics extracted with the platform's rules
+       (``rcx_patterns.rules``). The rules hold one corner, so both files
+       are the same extraction and the FF file is a copy under its
+       corner's name
+   * - ``ssca_func_ss.lib``, ``ssca_func_ff.lib``, ``ssca_shift_ss.lib``,
+       ``ssca_shift_ff.lib``
+     - Timing models from ``write_timing_model``, one for each mode and
+       corner
+   * - ``ssca_func_ss.sdc``, ``ssca_func_ff.sdc``, ``ssca_shift_ss.sdc``,
+       ``ssca_shift_ff.sdc``
+     - Constraints of each mode at each corner, standing alone
+   * - ``ssca_clocks_ss.rpt``, ``ssca_clocks_ff.rpt``
+     - Clock insertion delays that the models hold
+   * - ``README.txt``, ``MANIFEST.sha256``
+     - The run, the checksum of its final database and the checksums of
+       the views
+
+Each model is written in an OpenROAD session of its own with only its
+corner's libraries loaded. With both corners loaded, the fast model gets
+the slow clock-to-output. The models are written from the constraints
+without ``set_driving_cell``, because ``write_timing_model`` counts a
+port's driving cell into every arc that starts there. They hold no OCV
+derate, so the top applies its own. Like every timing view here they rest
+on the SRAMs' typical-only Liberty, so their figures are estimates. As a check on run base, the
+``tie_valid`` clock-to-output at 1.44 fF reads 513.3 ps in the SS model
+and 314.6 ps in the FF model.
+
+The project's constraints count the TIE, AHB and scan budgets from the
+mean clock arrival, which only a timing session on the routed block can
+find. The hand-off constraints are therefore written per corner, with
+each such budget turned into a plain port delay against the clock pin
+(as in the ``tie_ready`` example above), and a comment above each group
+names the reference register, its arrivals, the corner and the run. The
+files source nothing and name no path of the build machine. ``make
+handoff`` reads each one in a fresh session on the final netlist and
+fails on any warning (an unmatched name among them), on a port left
+without its delays, on an unclean ``check_setup`` and on a model that
+lacks a pin for any port bit. On run
+base we also compared every port's setup and hold slack under the
+hand-off constraints with that under the project's constraints, with the
+extracted parasitics, in both modes at both corners, and they agreed
+to within 0.01 ps on all 362 port bits. ``make handoff`` itself does not
+repeat that comparison.
+
+Known limits
+------------
+
+The lanes may run up to three windows apart, at any phase between their
+clocks. The bound follows from the 8-entry lane FIFO and the crossing
+latency (specification, section Merge and acceptance), for 600 MHz lanes
+and a 900 MHz core. The bench holds lane 0 three windows ahead for 128
+windows without losing a record, and four windows ahead it loses 13 of
+588, each counted in ``SEQ_ERR`` and with the output still in order
+(``test=lanes``). A lane that stays further ahead goes on losing about
+one record in ten windows.
+
+SLOTS is 3, so the core takes at most three edges in each core cycle,
+2.7 G edges/s at 900 MHz, against the 2.4 G edges/s of four lanes at
+600 MHz. The bench measured 2.4008 values/ns sustained at full lane load
+and 2.6983 values/ns of capacity (all ``rx_clkN`` at 1.111 ns). A batch
+never crosses an SSC segment boundary, which costs a little of that
+capacity, and edges are refused only while ``tie_ready`` holds the
+output queue full. ``ID[7:0]`` reads SLOTS. The lanes are timed at
+600 MHz only.
+
+Run base is not signed off, and the hand-off views show it as it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run base
+   * - Setup, func, SS
+     - -0.048 ns on 25 internal endpoints (edge queue)
+   * - Hold, func, FF
+     - -0.005 ns on 6 SRAM write-data inputs
+   * - Hold, shift
+     - -0.043 ns on 5 to 11 paths from ``scan_in`` into a chain's first
+       flop
+   * - Slew, SS
+     - 67 pins over 0.32 ns, worst 0.350 ns
+   * - Supply grid
+     - VDD and VSS cut off in the pin channels between the south-row
+       SRAMs, so the IR drop was not computed
+
+``signoff/pending`` lists each of them with its figures.
