@@ -132,3 +132,63 @@ stage says otherwise.
      - 0 (routing), DRC clean
      - 146,213 cells, 18,965
      - signoff.rst
+   * - close
+     - 90858af, 3
+     - placement and checks
+     - not repaired there
+     -
+     - not judged
+     - not run
+     - not run
+     - 133,032, 16,370
+     - closure.rst
+   * - close, tree
+     - 90858af, 3
+     - own core_clk tree and its repair
+     - +0.040 (repaired from -0.145)
+     - 0
+     - 2,080 hold buffers
+     - not run
+     - not run
+     - 
+     - closure.rst
+   * - close, global route
+     - 90858af, 3
+     - global route and its repair
+     - +0.040 (repaired from -0.023)
+     - 0
+     - 335 hold buffers
+     - 0
+     - not run
+     - 
+     - closure.rst
+   * - close, detailed route
+     - 90858af, 3
+     - detailed route, 25 iterations (3 h 13 min, 45.6 GB)
+     - 
+     - 
+     - 
+     - 0
+     - 318 after 25 iterations, about 160 from iteration 8 on, Rect Only on the trunk's wide nets
+     - 
+     - closure.rst
+   * - close, ECO
+     - 90858af, 3
+     - repairs on extracted parasitics; reroute stopped (2 million markers)
+     - -0.029 before, +0.015 on the old wires
+     - -0.257 before
+     - -0.0106 before, +0.010 after
+     - 
+     - not finished
+     - 984 cells changed
+     - closure.rst
+   * - close, final and whole sign-off
+     - 90858af, 3
+     - GDS of the routed database without the ECO, ``signoff run`` whole, ``make own-checks``
+     - -0.029 (extracted)
+     - -0.257
+     - -0.011 func and shift FF
+     - 0
+     - 305 router markers, 10 shorts; 153 DRC
+     - 136,744 cells, 18,179
+     - closure.rst
