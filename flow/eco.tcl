@@ -65,9 +65,14 @@ set before_swaps {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before_swaps [$inst getName] [[$inst getMaster] getName]
 }
+# ECO_SETUP_MARGIN (ps) asks for more setup slack than the 5 ps default.
+set setup_margin 5
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
-    -skip_buffer_removal -skip_last_gasp -setup_margin 5 -repair_tns 100 -verbose
+    -skip_buffer_removal -skip_last_gasp -setup_margin $setup_margin -repair_tns 100 -verbose
 
 proc twin {master_name from to} {
     if {![string match *_ASAP7_75t_$from $master_name]} {
@@ -112,22 +117,31 @@ figures "after the threshold swaps (same wires)"
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "1"}]
 if {![misses] || !$reroute} {
     # This session's wires are not written back. In close2 the database written here held less than half the
-    # wire data of the routed one (dbWire lengths 7,118,766 against 15,847,647) after extraction and the
-    # incremental global router's start, and its GDS drew 32,276 via-enclosure markers. With no cell changed,
-    # the routed database goes on as it is. Swaps would have to be replayed on a fresh read of it, which this
-    # stage does not do yet, so it stops.
+    # wire data of the routed one (dbWire lengths 7,118,766 against 15,847,647) after extraction, which drops
+    # the router's patches, and its GDS drew 32,276 via-enclosure markers. The swaps are listed instead and
+    # replayed by flow/eco_apply.tcl on a fresh read of the routed database.
+    set swap_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
+    set channel [open $swap_file w]
     set swaps 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $before_swaps $name] && [dict get $before_swaps $name] ne [[$inst getMaster] getName]} {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $before_swaps $name] && [dict get $before_swaps $name] ne $master} {
+            puts $channel [list $name [dict get $before_swaps $name] $master]
             incr swaps
         }
     }
+    close $channel
+    puts $report "== $swaps cells swapped, replayed on the routed database"
+    flush $report
     if {$swaps} {
-        close $report
-        error "eco: $swaps threshold-voltage swaps made, and writing them from this session would damage the wires"
+        set ::env(ECO_INPUT_ODB) $::env(RESULTS_DIR)/5_3_fillcell.odb
+        set ::env(ECO_OUTPUT_ODB) $::env(RESULTS_DIR)/5_4_eco.odb
+        set ::env(ECO_SWAPS) $swap_file
+        exec $::env(OPENROAD_EXE) -no_init -no_splash -exit [file join $project_dir flow eco_apply.tcl] >@ stdout 2>@ stderr
+    } else {
+        file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
     }
-    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
     if {[misses]} {
         puts $report "== misses left, and the second stage was not asked for (ECO_REROUTE=1)"
     } else {

@@ -58,9 +58,15 @@ add_pdn_connect -grid {core} -layers {M7 M8}
 # The stock V8 arrays break the GDS wire checks, so the cuts are spread.
 add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114}
 
-# SRAM grids: M5 straps across the macros' M4 supply rails
+# SRAM grids: M5 straps across the macros' M4 supply rails, and M7 straps down to the core's M6
+# At the workload the register files draw about 6 mW each, and with the core's M7 alone (21.6 um pitch) their
+# current ran up to 11 um along the thin M6 straps: 18.7 mV of drop in the south row (run close2). M7 pairs every
+# 5.4 um over each macro take it up to M8 within 2.7 um.
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -cells {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} \
     -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {1.0}
+add_pdn_stripe -grid {sram} -layer {M7} -width {0.544} -spacing {0.544} -pitch {5.4} -offset {1.0}
 add_pdn_connect -grid {sram} -layers {M4 M5}
 add_pdn_connect -grid {sram} -layers {M5 M6}
+add_pdn_connect -grid {sram} -layers {M6 M7} -cut_pitch {0.078}
+add_pdn_connect -grid {sram} -layers {M7 M8}
