@@ -252,3 +252,13 @@ stage says otherwise.
      - 0 in detailed routing; 36,403 DRC markers and 17 wires missing from the GDS after the ECO's rewrite
      - 139,546 cells, 18,454
      - close2.rst
+   * - close2, final again
+     - 90858af, 3
+     - GDS of the routed database itself, ``signoff run`` whole (``SIGNOFF FAIL``: taps, ir)
+     - +0.026 (sign-off)
+     - 0
+     - +0.0036 (sign-off)
+     - 0
+     - none beyond a stock block's
+     - 139,546 cells, 18,454
+     - close2.rst

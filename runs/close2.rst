@@ -280,6 +280,54 @@ routed database on as it was.
 
 Sign-off's ``routing`` check had not finished when the session ended.
 Its tiles reported 12,717 to 14,134 markers each on the same final
-database, so the run's record (``runs/signoff.csv``) was not written
-and is still run close's. The next run should judge the routed database
-without the ECO's rewrite first.
+database.
+
+Final stage again, from the routed database
+-------------------------------------------
+
+The changed ECO stage was run once more on close2's ``5_3_fillcell.odb``
+and passed it on byte for byte (``cmp``), and the final stage and the
+GDS were made again from it (ORFS ``do-finish`` and ``do-gds``). Sign-off
+notes that extraction drops the router's patches, so a database must be
+written before ``extract_parasitics``; that fits what the ECO session
+wrote. The whole sign-off run on the new final database
+(``signoff run signoff/ssca.toml -D variant=close2 --record``, 38 min)
+gives ``SIGNOFF FAIL`` with 22 checks passing:
+
+* ``drc``, ``lvs`` and ``routing`` find nothing under their pending rows
+  (no deck marker beyond a stock block's, no GDS piece missing, no
+  router marker, no short), so those five rows are removed.
+* ``placement`` (the 968 cells far from a tap) and ``ir`` (2.67% and
+  2.59%) stay open, as before. ``rtl`` keeps its two ``tool:`` rows.
+* Setup +26.4 ps, hold +3.6 ps, 134.1 mW, 1,029,490 um of wire
+  (``runs/signoff.csv``, now this run's).
+
+So the ECO stage's rewrite was the whole cause of the drc, lvs and
+routing failures. The stage now lists its swaps and replays them with
+``flow/eco_apply.tcl`` on a fresh read of the routed database, which
+stops if the total wire length changes. Tried on close2 with
+``ECO_SETUP_MARGIN=40``: 7 swaps in the edge queue, setup +26.4 to
++38.2 ps, wire length 15,847,647 before and after. A swap list naming a
+cell that is not there stops it.
+
+Supply drop at the south row
+----------------------------
+
+Sign-off's workload powers (``power``) put 6.18 mW on each register
+file, 4.55 mW on each 256x64 SRAM and 3.75 mW on each 256x32 SRAM,
+88.5 of the block's 134.1 mW. The south row thus draws about
+10 W/mm2 over 103 to 220 um, four times the block's mean. A register
+file's supply rails are M4, crossed by the macro grid's M5 straps, which
+reach the core's M6 straps (0.288 um wide, 5.4 um pitch) over the
+macro. The core's M7 straps stand 21.6 um apart, and none crossed
+``g_bank[1]`` (118.4 to 126.7 um) or ``g_bank[3]``, so their current ran
+up to 11 um along M6 (1.3 ohm/um). The worst three macros in the drop
+map are exactly those furthest from an M7 strap.
+
+``scripts/ir_estimate.tcl`` spreads the remaining power over the
+standard cells by area and feeds the net along its M9 straps. On
+close2's placement it reads 15.3 mV (sign-off 18.7 mV on the routed
+block), with the same three macros worst. ``flow/pdn.tcl`` now adds M7
+straps every 5.4 um to each macro's grid, joined to the core's M6 and
+M8. On run close3's placement the estimate reads 6.1 mV on VDD and
+6.7 mV on VSS.
