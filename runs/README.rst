@@ -262,3 +262,33 @@ stage says otherwise.
      - none beyond a stock block's
      - 139,546 cells, 18,454
      - close2.rst
+   * - close3, tree
+     - 90858af, 3
+     - tree and repair (taps put back, macro M7 straps)
+     - +0.040 (margin 0.040)
+     - 
+     - 4,352 buffers
+     - 
+     - 
+     - 
+     - close3.rst
+   * - close3, global route
+     - 90858af, 3
+     - global route and repair
+     - +0.040 (margin 0.040)
+     - 0
+     - 296 buffers
+     - 0
+     - 
+     - 
+     - close3.rst
+   * - close3, detailed route and ECO
+     - 90858af, 3
+     - detailed route, 4 iterations (2 h 24 min, 46.1 GB); ECO found nothing to repair
+     - +0.031 (extracted)
+     - 0
+     - +0.0021 (extracted)
+     - 0
+     - 0 after iteration 4
+     - 
+     - close3.rst

@@ -11,53 +11,53 @@ AHB-Lite slave sets it up and reads its counters and its edge and TIE
 records. The core runs at 900 MHz at SS (0.63 V, 100 C) and holds 18 SRAM
 macros.
 
-![Routed layout of run close2](runs/close2.png)
+![Routed layout of run close3](runs/close3.png)
 
 ## Status
 
 The RTL, the reference model, the testbench and the flow to a routed,
 streamed layout are in place at full size, with hand-off views and
 integration notes. The block is **not signed off** and is not released.
-`signoff run` whole on run close2 had reported every check but `routing`
-when the session ended, and would have failed: setup, hold, slew,
-capacitance, the supply grid, gate-level simulation, equivalence and
-crossings pass, and so do the core_clk tree's insertion and skew in our
-own checks. What fails is `placement` (taps at the SE corner), `drc`
-and `lvs` (wires missing from the GDS, and via-enclosure and spacing
-markers, most likely from the ECO stage's rewritten wires), `ir` (2.67% against 2.5%) and `rtl`,
-which stays open as a fault of the command. Every miss is in
-`signoff/pending` with its figure and cause. The figures below come from
-run close2 (RTL 90858af), made stage by stage with the ORFS steps of
-flow commit 3a093ec from run close's synthesized netlist;
-`runs/close2.rst` records it. A clean-checkout `make signoff` of the
-release commit has not been run. Timing figures rest on the SRAMs'
-typical-only Liberty files and are estimates.
+`signoff run` whole on run close3 passes every check that it judges on
+the layout: placement, the supply grid, drc, lvs, routing, setup and
+hold in both modes at SS and FF, slew, capacitance, clock slew, static
+drop, power, gate-level simulation, equivalence and crossings. What
+keeps it from `SIGNOFF PASS` is `rtl`, whose two rows in
+`signoff/pending` are faults of the command (`tool:`), with
+`scripts/own/rtl_equiv.py` standing in. Every own check of
+`make own-checks` passes on close3. The figures below come from run
+close3 (RTL 90858af), made stage by stage with the ORFS steps of flow
+commit 024558d from run close's synthesized netlist; `runs/close3.rst`
+records it. A clean-checkout `make signoff` of one commit has not been
+run. Timing figures rest on the SRAMs' typical-only Liberty files and
+are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput (workload run) | at least 2.4 values/ns | 2.4008 | bench, `test=workload` |
 | Capacity (all rx clocks at 1.111 ns) | at least 2.65 values/ns | 2.6983 | bench, `test=capacity` |
-| Bench runs passing | 12 of 12 | 12 of 12 | whole sign-off run, run close2 |
+| Bench runs passing | 12 of 12 | 12 of 12 | whole sign-off run, run close3 |
 | Mutants caught | signoff's bars | passed; 2 survivors, equivalent at the interface (`tb/README.rst`) | whole sign-off run |
 | Line and branch coverage | signoff's bars | passed | whole sign-off run |
-| Cells | ceiling 144,000 synthesized | 133,032 at SLOTS = 3 | run close, synthesis (close2 starts from it) |
+| Cells | ceiling 144,000 synthesized | 133,032 at SLOTS = 3 | run close, synthesis (close3 starts from it) |
 | Die area | 51,310 to 51,325 um2 | 51,317 um2 (284.526 x 180.36 um) | frozen outline |
-| SLVT share, final utilization | at most 25%, 70% | 17.7% of 139,546 cells; 55.1% | run close2, `make own-checks` |
-| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 307.9 / 223.4 ps, 75.0 / 60.8 ps | run close2, routed, `make own-checks` |
-| rx_clk insertion and capture-flop skew, SS / FF | 150 ps, 20 ps | at most 120.7 / 69.6 ps; capture skew at most 1.6 ps | run close2, `make own-checks` |
-| Lane pin window, both modes, SS and FF | met | worst +367.9 ps setup, +243.8 ps hold | run close2, `make own-checks` |
-| Global routing overflow | none | none (M2 51.6% used) | run close2, global route |
-| Detailed routing markers | none | 0 after 5 iterations; sign-off's routing check had not finished (12,717 to 14,134 markers a tile on the ECO's rewritten wires) | run close2 |
-| Setup and hold, both modes, SS and FF (extracted) | met | met | whole sign-off run |
+| SLVT share, final utilization | at most 25%, 70% | 17.7%; 55.1% | run close3, `make own-checks` |
+| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 301.6 / 217.3 ps, 68.2 / 53.5 ps | run close3, routed, `make own-checks` |
+| rx_clk insertion and capture-flop skew, SS / FF | 150 ps, 20 ps | at most 121.1 / 69.8 ps; capture skew at most 2.4 ps | run close3, `make own-checks` |
+| Lane pin window, both modes, SS and FF | met | worst +367.7 ps setup, +247.1 ps hold | run close3, `make own-checks` |
+| Global routing overflow | none | none (M2 51.7% used) | run close3, global route |
+| Detailed routing markers | none | 0 after 4 iterations | run close3 |
+| Setup and hold, both modes, SS and FF (extracted) | met | met (worst setup +30.8 ps, hold +2.1 ps) | whole sign-off run |
 | Slew, capacitance | limits | no pin over | whole sign-off run |
 | Clock slew at TT | 60 ps | no pin over | whole sign-off run |
-| Supply grid, wells | in one piece, taps within 30 um | grid passes; 968 cells at the SE edge up to 36.2 um from a tap | whole sign-off run |
-| Static IR drop | 2.5% per rail | 2.67% (VDD), 2.59% (VSS) at the south-row accumulator register files | whole sign-off run |
-| DRC | no class beyond a stock block's | 6 rules beyond a stock block's (32,276 V1.M2.EN.2, 3,564 M3.S.6, 534 M2.S.6 and 29 more), 17 wires missing from the GDS | whole sign-off run |
-| LVS shorts and opens | none | no shorts or opens; 17 M2 wires missing from the GDS | whole sign-off run |
+| Supply grid, wells | in one piece, taps within 30 um | passes | whole sign-off run |
+| Static IR drop | 2.5% per rail | 1.55% (VDD, 10.9 mV), 1.76% (VSS, 12.3 mV) | whole sign-off run |
+| DRC | no class beyond a stock block's | none beyond a stock block's | whole sign-off run |
+| LVS shorts and opens | none | none | whole sign-off run |
+| Router's check of the final wires | no marker, no short or open | none | whole sign-off run |
 | RTL equivalence | proved | `rtl` fails on unpaired registers (a fault of the command); `equiv` passes; module equivalence 66 of 66 | whole sign-off run, `scripts/own/rtl_equiv.py` |
-| Power (bench workload) | none | `power` passes; figure not read out of the unfinished run | whole sign-off run |
-| Whole sign-off run | SIGNOFF PASS | not finished: every check but `routing` had reported, placement, drc, lvs, ir and rtl failing | run close2, `runs/close2.rst` |
+| Power (bench workload, TT) | none | 134.1 mW | whole sign-off run |
+| Whole sign-off run | SIGNOFF PASS | `SIGNOFF FAIL`: every check passes or finds nothing under its pending row, but `rtl` (two `tool:` rows) | run close3, `runs/close3.rst` |
 
 ## RTL freeze
 
@@ -96,13 +96,14 @@ block off. It also uses OpenROAD-flow-scripts with its ASAP7 platform
 `make own-checks`, Icarus Verilog 13 (the four-state reset simulation
 needs its handling of the cells' timing-check signals).
 
-Detailed routing of the whole block peaked at 46.2 GB on 8 threads in
-run close2 (45.6 GB in run close, 44 GB on 10 threads in run base). The
+Detailed routing of the whole block peaked at 46.1 GB on 8 threads in
+run close3 (46.2 GB in close2, 45.6 GB in run close, 44 GB on 10 threads
+in run base). The
 memory grows with the routed share of the first iteration, not with the
 thread count. A machine of 47 GB therefore needs swap besides: `make
 route` stops at once with a message when memory and swap together are
 under 56 GB. We added a 32 GB swap file outside the checkout for it; it
-was empty each time we looked during close2's routing. The ECO's
+was empty each time we looked during close2's and close3's routing. The ECO's
 second stage (`ECO_REROUTE=1`) needs as much again, since the router's
 first iteration walks the whole block.
 
@@ -121,7 +122,7 @@ It is also `make test`. Other targets:
 | `make check-place` | Placement, then the constraint and floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `route` | Clock tree and routing |
-| `make eco` | The scripted ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps on the routed wires; with `ECO_REROUTE=1` also cells added and moved, with a local reroute |
+| `make eco` | The scripted ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps, replayed on a fresh read of the routed database (`flow/eco_apply.tcl`); with `ECO_REROUTE=1` also cells added and moved, with a local reroute |
 | `make final` | The final database with GDS, from the ECO's result |
 | `make signoff` | The whole flow to GDS, `signoff run` whole, then our own checks; fails if any fails |
 | `make own-checks` | Our own checks on the final database (below) |
@@ -152,35 +153,26 @@ so the FF SPEF is the same extraction as the SS one.
 ## Open items
 
 Each open sign-off item stands in `signoff/pending` with its figure.
-What run close2 left, and what the next run should do:
+What run close3 leaves:
 
-- Taps at the SE corner: close2 took the keep-out's taps out at the
-  floorplan for good, so 968 cells by the east edge are up to 36.2 um
-  from a tap. `flow/pdn.tcl` and `flow/pre_cts.tcl` now put them back
-  when the keep-out is lifted (tried on close2's floorplan, not yet
-  through a whole run).
-- DRC, LVS and routing: 17 M2 wires of the database are missing from
-  the GDS, the deck finds 32,276 V1.M2.EN.2 markers over the whole die
-  and 4,127 M2 and M3 spacing markers, and sign-off's routing check
-  reported 12,717 to 14,134 markers a tile, although detailed routing had
-  ended with none. The likely cause is the ECO stage: it wrote the
-  database of its own session, which held less than half the routed wire
-  data (dbWire lengths 7,118,766 against 15,847,647) after extraction and
-  the incremental global router's start. `flow/eco.tcl` now passes the
-  routed database on unchanged when it swaps no cell, and stops if it
-  did. Not yet confirmed by a run.
-- IR drop: 2.67% (VDD) and 2.59% (VSS) against 2.5%, now at the
-  accumulator register files in the south macro row. The root buffer's
-  3.2% of run close is gone with the keep-out's rails. The drop map
-  around the south row is not yet analysed.
 - Sign-off's `rtl` check reports registers that it cannot pair as
-  differing; the rows say so (`tool:`), and `scripts/own/rtl_equiv.py`
-  stands in. Tried again in close2's whole run, with the same result.
+  differing (4,228 of 16,483 on close3); the rows say so (`tool:`), and
+  `scripts/own/rtl_equiv.py` stands in. Tried again in close3's whole
+  run, with the same result.
+- No clean-checkout `make signoff` has been run: close3 was made stage by
+  stage from run close's synthesized netlist, and its whole sign-off run
+  read that build. The full flow takes about 4 h 30 min on 8 threads
+  (2 h 24 min of it detailed routing), so `make signoff` from a clean
+  checkout fits one session only just.
 - The ECO's second stage (cells added and moved, local reroute) has not
   been seen to finish: the router's incremental mode costs a pass over
-  the whole block. Its first stage (threshold-voltage swaps) is in `make
-  final` and found nothing to repair on close2.
-- The hand-off views and the integration notes' figures are still run
-  base's; `make handoff` has not been run on close2.
+  the whole block. Its first stage (threshold-voltage swaps, replayed on
+  the routed database) is in `make final` and found nothing to repair on
+  close2 or close3.
+- The worst static drop now lies in the pin channels of the south row
+  (1.76% on VSS), where the macros' M7 straps do not reach.
+- The 823 clock nets below the trunk run 79% on M2 and M3 although the
+  clock layer range is M6 to M7; only the trunk's rule nets keep to it.
+  Why was not looked into.
 - SLOTS works at 3 and 4, not at 5 (specification, section Sizing).
 - The cell count is 2.8 times the planned 48,000, under the ceiling.
