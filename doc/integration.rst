@@ -8,10 +8,10 @@ the TIE stream leaves on the east edge and AHB-Lite comes in on the north
 edge. ``core_clk`` enters at the east end of the south edge, and the
 supply is taken from the block's own M8 and M9 straps.
 
-The figures come from run base, the routed block that the whole sign-off
-run judged (``runs/signoff.rst``). That block is not signed off yet (see
-`Known limits`_), so each topic keeps its figures in one table, which is
-updated with the next run. Every timing figure rests on the SRAM macros'
+The figures come from run close3, the routed block that the last whole
+sign-off run judged (``runs/close3.rst``). That block is not signed off
+yet (see `Known limits`_), so each topic keeps its figures in one table,
+which is updated with the next run. Every timing figure rests on the SRAM macros'
 Liberty files, which are typical only, and is therefore an estimate.
 
 Pins
@@ -55,7 +55,7 @@ The table gives the insertion delay from each clock pin to the clock pins
 of the registers and SRAMs, with an ideal edge at the pin and no OCV
 derate. The timing models hold the same delays.
 
-.. list-table:: Clock insertion delay, run base (ps)
+.. list-table:: Clock insertion delay, run close3 (ps)
    :header-rows: 1
 
    * - Clock
@@ -66,41 +66,42 @@ derate. The timing models hold the same delays.
    * - ``core_clk``
      - 1,111 / 10,000
      - 15,111
-     - 317.2 / 355.2 / 441.1
-     - 205.7 / 233.4 / 299.2
+     - 233.4 / 262.7 / 301.6
+     - 163.8 / 184.2 / 217.3
    * - ``rx_clk0``
      - 1,666 / 10,000
      - 238
-     - 92.9 / 95.9 / 99.6
-     - 56.9 / 59.5 / 63.1
+     - 118.1 / 119.4 / 121.1
+     - 67.2 / 68.4 / 69.8
    * - ``rx_clk1``
      - 1,666 / 10,000
      - 238
-     - 89.3 / 92.7 / 94.5
-     - 53.6 / 56.7 / 59.1
+     - 112.2 / 113.7 / 115.6
+     - 63.6 / 65.2 / 67.0
    * - ``rx_clk2``
      - 1,666 / 10,000
      - 238
-     - 89.1 / 91.6 / 93.2
-     - 53.1 / 56.0 / 58.0
+     - 113.3 / 114.3 / 115.5
+     - 64.4 / 65.4 / 66.7
    * - ``rx_clk3``
      - 1,666 / 10,000
      - 238
-     - 88.9 / 90.5 / 92.2
-     - 54.1 / 55.7 / 57.5
+     - 116.4 / 117.9 / 119.4
+     - 65.4 / 67.4 / 69.2
    * - ``hclk``
      - 4,000 / 10,000
      - 128
-     - 68.4 / 69.9 / 70.9
-     - 41.5 / 43.0 / 44.4
+     - 109.2 / 111.1 / 112.9
+     - 62.5 / 63.5 / 64.9
 
 The TIE and AHB budgets below count from the mean arrival at the block's
 registers, so the top should balance its own tree to that mean. For
 example, the histogram block's registers on the TIE stream should see
-``core_clk`` 355 ps (SS) or 233 ps (FF) after it reaches the block's
-pin. The registers at the TIE ports lie within 8 ps of the mean. Sign-off
-drives every pin with a BUFx4, which puts the mean ``core_clk`` arrival
-at 378 ps (SS) and 241 ps (FF), about 23 ps and 8 ps later than the table.
+``core_clk`` 263 ps (SS) or 184 ps (FF) after it reaches the block's
+pin. In run base the registers at the TIE ports lay within 8 ps of the
+mean, and sign-off's BUFx4 on every pin put the mean arrival about 23 ps
+(SS) and 8 ps (FF) later than the table; neither was measured again on
+run close3.
 
 Lane inputs
 -----------
@@ -117,7 +118,7 @@ number and the offset given under `Known limits`_. The capture flops sit
 right behind the pins on their own short ``rx_clkN`` tree, and the table
 shows how much of the window the block itself uses.
 
-.. list-table:: Lane pin window, run base, worst of the four lanes (ps)
+.. list-table:: Lane pin window, run close3, worst of the four lanes (ps)
    :header-rows: 1
 
    * - Corner
@@ -125,13 +126,13 @@ shows how much of the window the block itself uses.
      - Hold slack
      - Valid window the block needs at the pins
    * - SS
-     - +383.7
-     - +244.1
-     - 16 before to 106 after the edge
+     - +377.5
+     - +247.1
+     - 23 before to 103 after the edge
    * - FF
-     - +373.2
-     - +280.1
-     - 27 before to 70 after the edge
+     - +367.7
+     - +282.7
+     - 32 before to 67 after the edge
 
 The needed window includes the 50 ps setup and 8 ps hold uncertainty of
 ``rx_clkN``. It comes from ``make own-checks`` (``lane_capture``), which
@@ -151,10 +152,10 @@ registers, as if the registers on both sides were clocked together. The
 hand-off constraints give the same budgets against the clock pins at
 each corner. For example, ``tie_ready`` may arrive 450 ps after the mean
 ``core_clk`` arrival, and the reference register sees ``core_clk``
-403.6 ps after the pin at SS (its late arrival, with the OCV derate), so
-the SS constraints hold an input delay of 853.6 ps.
+275.9 ps after the pin at SS (its late arrival, with the OCV derate), so
+the SS constraints hold an input delay of 725.9 ps.
 
-.. list-table:: Interface budgets, run base (ps)
+.. list-table:: Interface budgets, run close3 (ps)
    :header-rows: 1
 
    * - Ports
@@ -167,38 +168,40 @@ the SS constraints hold an input delay of 853.6 ps.
    * - ``tie_ready`` (input)
      - ``core_clk``
      - 450 / 0
-     - 853.6 / 352.5
-     - 707.5 / 225.3
-     - +57.5 / +51.3
-     - +308.2 / +13.4
+     - 725.9 / 237.6
+     - 643.4 / 167.3
+     - +70.8 / +61.4
+     - +320.6 / +21.0
    * - ``tie_valid``, ``tie_data`` (outputs)
      - ``core_clk``
      - 500 / 0
-     - 96.4 / -352.5
-     - 242.5 / -225.3
-     - +390.3 / +95.9
-     - +487.7 / +46.0
+     - 224.1 / -237.6
+     - 306.6 / -167.3
+     - +402.5 / +83.6
+     - +492.7 / +37.9
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready``, ``hresetn`` (inputs)
      - ``hclk``
      - 1,800 / 0
-     - 1,898.3 / 83.4
-     - 1,856.3 / 48.2
-     - +1,618.1 / +35.7
-     - +1,829.5 / +12.8
+     - 1,916.6 / 101.3
+     - 1,866.7 / 58.2
+     - +1,709.5 / +32.6
+     - +1,883.4 / +10.8
    * - ``hrdata``, ``hreadyout``, ``hresp`` (outputs)
      - ``hclk``
      - 1,800 / 0
-     - 1,701.7 / -83.4
-     - 1,743.7 / -48.2
-     - +1,941.9 / +91.0
-     - +2,020.0 / +44.0
+     - 1,683.4 / -101.3
+     - 1,733.3 / -58.2
+     - +1,942.4 / +90.3
+     - +2,022.1 / +43.8
 
 Output delays at the pin are the budget minus the arrival, so a negative
 minimum means the output must hold past the clock edge at the pin. Every
-port is specified with a BUFx4 driving it and 5 fF of load. ``tie_ready``
-has the least margin, 57 ps at SS, so the top must keep within its
-450 ps. ``htrans[0]`` drives nothing, because the slave reads only
+port is specified with a BUFx4 driving it and 5 fF of load. The slacks
+are the worst of each group under the hand-off constraints of mode func
+on the final netlist and its SPEF, one corner a session
+(``scripts/port_slack.tcl``). ``tie_ready`` has the least setup margin,
+71 ps at SS, so the top must keep within its 450 ps. ``htrans[0]`` drives nothing, because the slave reads only
 ``htrans[1]``, and is left out of the slacks.
 
 Resets
@@ -250,7 +253,7 @@ from the mean arrival of its chain's clock. The block has 16 chains,
 each inside one clock domain, so they need no lockup latches. ASAP7's
 scan flop has only a QN output, so a chain of odd length inverts.
 
-.. list-table:: Scan chains, run base
+.. list-table:: Scan chains, run close3
    :header-rows: 1
 
    * - Chains
@@ -302,7 +305,7 @@ are the lower or left edge of the first strap, from the die origin.
      - 11, from y = 6.56 um
      - 11, from y = 3.36 um
 
-.. list-table:: Power, run base, TT, bench run ``test=workload`` (estimate)
+.. list-table:: Power, run close3, TT, bench run ``test=workload`` (estimate)
    :header-rows: 1
 
    * - Part
@@ -310,18 +313,22 @@ are the lower or left edge of the first strap, from the die origin.
    * - SRAM macros
      - 88.5
    * - Clock tree
-     - 15.4
+     - 10.6
    * - Registers
-     - 17.6
+     - 17.5
    * - Combinational logic
      - 17.5
    * - Total, leakage 2.8 mW of it
-     - 138.9
+     - 134.1
 
-That is about 200 mA from the 0.7 V supply. The SRAM figure is what the
-macros' Liberty gives, so the total is an estimate. The static IR drop
-may be 2.5% on each rail. It was not computed for run base, because
-neither VDD nor VSS is in one piece there (see `Known limits`_).
+That is about 190 mA from the 0.7 V supply. The SRAM figure is what the
+macros' Liberty gives at the workload's activity plus the specification's
+fixed macro power (2.0 mW for each 256x64 SRAM, 1.2 mW for each other
+macro), so the total is an estimate. The static IR drop may be 2.5% on
+each rail. Fed along the M9 straps, the block drops 10.9 mV (1.55%) on
+VDD and 12.3 mV (1.76%) on VSS at this power, worst in the pin channels
+of the south macro row. The top's own drop down to the M9 straps comes
+on top of that.
 
 Keep-outs
 ---------
@@ -339,9 +346,10 @@ Hand-off views
 
 ``make handoff`` builds the views of one run's final database in
 ``build/handoff/``, from ``build/flow/results/asap7/ssca/FLOW_VARIANT``
-(``make handoff FLOW_VARIANT=base``). On run base it took 12 minutes
-with two OpenROAD sessions at a time, each on one thread and about 2 GB.
-``HANDOFF_JOBS=1`` runs one session at a time, which took 28 minutes
+(``make handoff FLOW_VARIANT=close3``). On run close3 it took 18 minutes
+with two OpenROAD sessions at a time, each on one thread and at most
+2 GB.
+``HANDOFF_JOBS=1`` runs one session at a time, which took 28 minutes on run base
 beside a detailed routing run. Each step's time and peak memory go to
 ``steps.txt`` and each session's log to ``logs/``.
 
@@ -381,9 +389,9 @@ the slow clock-to-output. The models are written from the constraints
 without ``set_driving_cell``, because ``write_timing_model`` counts a
 port's driving cell into every arc that starts there. They hold no OCV
 derate, so the top applies its own. Like every timing view here they rest
-on the SRAMs' typical-only Liberty, so their figures are estimates. As a check on run base, the
-``tie_valid`` clock-to-output at 1.44 fF reads 513.3 ps in the SS model
-and 314.6 ps in the FF model.
+on the SRAMs' typical-only Liberty, so their figures are estimates. As a
+check on run close3, the ``tie_valid`` clock-to-output (rising) at 1.44 fF
+reads 390.7 ps in the SS model and 247.4 ps in the FF model.
 
 The project's constraints count the TIE, AHB and scan budgets from the
 mean clock arrival, which only a timing session on the routed block can
@@ -423,24 +431,13 @@ capacity, and edges are refused only while ``tie_ready`` holds the
 output queue full. ``ID[7:0]`` reads SLOTS. The lanes are timed at
 600 MHz only.
 
-Run base is not signed off, and the hand-off views show it as it is:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Run base
-   * - Setup, func, SS
-     - -0.048 ns on 25 internal endpoints (edge queue)
-   * - Hold, func, FF
-     - -0.005 ns on 6 SRAM write-data inputs
-   * - Hold, shift
-     - -0.043 ns on 5 to 11 paths from ``scan_in`` into a chain's first
-       flop
-   * - Slew, SS
-     - 67 pins over 0.32 ns, worst 0.350 ns
-   * - Supply grid
-     - VDD and VSS cut off in the pin channels between the south-row
-       SRAMs, so the IR drop was not computed
-
-``signoff/pending`` lists each of them with its figures.
+Run close3 is not signed off. Its whole sign-off run found no miss in
+any check of the layout (placement, grid, drc, lvs, routing, setup and hold in both
+modes at SS and FF, slew, capacitance, clock slew, static drop, power,
+gate-level simulation, equivalence and crossings). What stays open is
+sign-off's ``rtl`` check, which cannot pair the registers that synthesis
+merged or recoded and reports them as differing. Our own module-level
+proof of the synthesized netlist against the RTL stands in for it
+(``scripts/own/rtl_equiv.py``). The worst hold slack is +2.1 ps over
+both modes and corners. ``signoff/pending`` lists the open rows with
+their figures.

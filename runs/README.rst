@@ -292,3 +292,13 @@ stage says otherwise.
      - 0 after iteration 4
      - 
      - close3.rst
+   * - close3, final and whole sign-off
+     - 90858af, 3
+     - GDS of the routed database, ``signoff run`` whole, ``make own-checks``, ``make handoff``
+     - +0.031 (sign-off)
+     - 0
+     - +0.0021 (sign-off)
+     - 0
+     - none beyond a stock block's; routing check clean
+     - 18,462 (sign-off cell area)
+     - close3.rst

@@ -112,3 +112,16 @@ passes, and the module equivalence proves all 66 modules.
 
 .. image:: close3.png
    :width: 600
+
+Hand-off views
+--------------
+
+``make handoff FLOW_VARIANT=close3`` built every view in 18 minutes
+(``steps.txt``: 16 sessions, at most 1,950 MB each, every one passing,
+the four stand-alone SDC read back on the final netlist without a
+warning). ``scripts/port_slack.tcl`` timed the TIE and AHB port groups
+under the hand-off constraints of mode func at SS and FF for the
+integration notes; the least margin is setup into ``tie_ready``,
++70.8 ps at SS, and hold from the AHB inputs, +10.8 ps at FF.
+``doc/pin_order.csv`` was written again from close3's final database;
+the order did not change.

@@ -174,5 +174,8 @@ What run close3 leaves:
 - The 823 clock nets below the trunk run 79% on M2 and M3 although the
   clock layer range is M6 to M7; only the trunk's rule nets keep to it.
   Why was not looked into.
+- The hand-off views were built from run close3 (`make handoff`), and
+  the integration notes carry its figures. A few notes there still name
+  run base, where a figure was not measured again.
 - SLOTS works at 3 and 4, not at 5 (specification, section Sizing).
 - The cell count is 2.8 times the planned 48,000, under the ceiling.
