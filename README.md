@@ -18,11 +18,13 @@ macros.
 The RTL, the reference model, the testbench and the flow to a routed,
 streamed layout are in place at full size, with hand-off views and
 integration notes. The block is **not signed off** and is not released.
-`signoff run` whole on run close3 passes every check that it judges on
-the layout: placement, the supply grid, drc, lvs, routing, setup and
-hold in both modes at SS and FF, slew, capacitance, clock slew, static
-drop, power, gate-level simulation, equivalence and crossings. What
-keeps it from `SIGNOFF PASS` is `rtl`, whose two rows in
+`signoff run` whole on run close3 finds no miss in any check of the
+layout: placement, the supply grid, drc, lvs, routing, setup and hold in
+both modes at SS and FF, slew, capacitance, clock slew, static drop,
+power, gate-level simulation, equivalence and crossings. (Placement and
+ir still failed in that run, only because their pending rows had nothing
+left under them; the rows are now removed.) What keeps it from
+`SIGNOFF PASS` is `rtl`, whose two rows in
 `signoff/pending` are faults of the command (`tool:`), with
 `scripts/own/rtl_equiv.py` standing in. Every own check of
 `make own-checks` passes on close3. The figures below come from run
