@@ -46,14 +46,19 @@ eco: route
 final: eco
 	$(ORFS) finish
 
-# Sign-off, then our own checks of what signoff does not measure. Every step runs, and the target fails if any failed.
-signoff: final
-	status=0; \
-	signoff run signoff/ssca.toml -D variant=$(FLOW_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
-
 OWN = build/own/$(FLOW_VARIANT)
+
+# Sign-off, and beside it our own checks of what signoff does not measure (they read the same final database and
+# write only under $(OWN); their output is printed after sign-off's). Every step runs, and the target fails if
+# any failed.
+signoff: final
+	mkdir -p $(OWN)
+	status=0; \
+	$(MAKE) --no-print-directory own-checks > $(OWN)/own-checks.log 2>&1 & own=$$!; \
+	signoff run signoff/ssca.toml -D variant=$(FLOW_VARIANT) || status=1; \
+	wait $$own || { status=1; echo "own-checks: FAILED (log follows)"; }; \
+	cat $(OWN)/own-checks.log; \
+	exit $$status
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 own-checks:

@@ -126,7 +126,7 @@ It is also `make test`. Other targets:
 | `make cts`, `route` | Clock tree and routing |
 | `make eco` | The scripted ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps, replayed on a fresh read of the routed database (`flow/eco_apply.tcl`); with `ECO_REROUTE=1` also cells added and moved, with a local reroute |
 | `make final` | The final database with GDS, from the ECO's result |
-| `make signoff` | The whole flow to GDS, `signoff run` whole, then our own checks; fails if any fails |
+| `make signoff` | The whole flow to GDS, `signoff run` whole with our own checks beside it; fails if any fails |
 | `make own-checks` | Our own checks on the final database (below) |
 | `make handoff` | Hand-off views of the final database in `build/handoff` |
 
