@@ -8,9 +8,10 @@ the TIE stream leaves on the east edge and AHB-Lite comes in on the north
 edge. ``core_clk`` enters at the east end of the south edge, and the
 supply is taken from the block's own M8 and M9 straps.
 
-The figures come from run close3, the routed block that the last whole
-sign-off run judged (``runs/close3.rst``). That block is not signed off
-yet (see `Known limits`_), so each topic keeps its figures in one table,
+The figures come from run release, the ``make signoff`` of release 1.0
+from a clean checkout (``runs/release.rst``); its databases are byte for
+byte those of run close3 (``runs/close3.rst``). That block is not signed
+off (see `Known limits`_), so each topic keeps its figures in one table,
 which is updated with the next run. Every timing figure rests on the SRAM macros'
 Liberty files, which are typical only, and is therefore an estimate.
 
@@ -55,7 +56,7 @@ The table gives the insertion delay from each clock pin to the clock pins
 of the registers and SRAMs, with an ideal edge at the pin and no OCV
 derate. The timing models hold the same delays.
 
-.. list-table:: Clock insertion delay, run close3 (ps)
+.. list-table:: Clock insertion delay, run release (ps)
    :header-rows: 1
 
    * - Clock
@@ -101,7 +102,7 @@ example, the histogram block's registers on the TIE stream should see
 pin. In run base the registers at the TIE ports lay within 8 ps of the
 mean, and sign-off's BUFx4 on every pin put the mean arrival about 23 ps
 (SS) and 8 ps (FF) later than the table; neither was measured again on
-run close3.
+run close3 or run release.
 
 Lane inputs
 -----------
@@ -118,7 +119,7 @@ number and the offset given under `Known limits`_. The capture flops sit
 right behind the pins on their own short ``rx_clkN`` tree, and the table
 shows how much of the window the block itself uses.
 
-.. list-table:: Lane pin window, run close3, worst of the four lanes (ps)
+.. list-table:: Lane pin window, run release, worst of the four lanes (ps)
    :header-rows: 1
 
    * - Corner
@@ -155,7 +156,7 @@ each corner. For example, ``tie_ready`` may arrive 450 ps after the mean
 275.9 ps after the pin at SS (its late arrival, with the OCV derate), so
 the SS constraints hold an input delay of 725.9 ps.
 
-.. list-table:: Interface budgets, run close3 (ps)
+.. list-table:: Interface budgets, run release (ps)
    :header-rows: 1
 
    * - Ports
@@ -253,7 +254,7 @@ from the mean arrival of its chain's clock. The block has 16 chains,
 each inside one clock domain, so they need no lockup latches. ASAP7's
 scan flop has only a QN output, so a chain of odd length inverts.
 
-.. list-table:: Scan chains, run close3
+.. list-table:: Scan chains, run release
    :header-rows: 1
 
    * - Chains
@@ -305,7 +306,7 @@ are the lower or left edge of the first strap, from the die origin.
      - 11, from y = 6.56 um
      - 11, from y = 3.36 um
 
-.. list-table:: Power, run close3, TT, bench run ``test=workload`` (estimate)
+.. list-table:: Power, run release, TT, bench run ``test=workload`` (estimate)
    :header-rows: 1
 
    * - Part
@@ -346,9 +347,12 @@ Hand-off views
 
 ``make handoff`` builds the views of one run's final database in
 ``build/handoff/``, from ``build/flow/results/asap7/ssca/FLOW_VARIANT``
-(``make handoff FLOW_VARIANT=close3``). On run close3 it took 18 minutes
-with two OpenROAD sessions at a time, each on one thread and at most
-2 GB.
+(``make handoff FLOW_VARIANT=close3``). On run release, in its clean
+checkout where the variant is ``base``, it took 15 minutes with two
+OpenROAD sessions at a time, each on one thread and at most 2 GB. The
+views name their run ``base`` there; their checksums equal those of
+close3's views but for the GDS, SPEF and SDC headers and the order of the
+arcs in the two shift models (the same 1,450 arcs each).
 ``HANDOFF_JOBS=1`` runs one session at a time, which took 28 minutes on run base
 beside a detailed routing run. Each step's time and peak memory go to
 ``steps.txt`` and each session's log to ``logs/``.
@@ -390,7 +394,7 @@ without ``set_driving_cell``, because ``write_timing_model`` counts a
 port's driving cell into every arc that starts there. They hold no OCV
 derate, so the top applies its own. Like every timing view here they rest
 on the SRAMs' typical-only Liberty, so their figures are estimates. As a
-check on run close3, the ``tie_valid`` clock-to-output (rising) at 1.44 fF
+check on run release, the ``tie_valid`` clock-to-output (rising) at 1.44 fF
 reads 390.7 ps in the SS model and 247.4 ps in the FF model.
 
 The project's constraints count the TIE, AHB and scan budgets from the
@@ -431,13 +435,20 @@ capacity, and edges are refused only while ``tie_ready`` holds the
 output queue full. ``ID[7:0]`` reads SLOTS. The lanes are timed at
 600 MHz only.
 
-Run close3 is not signed off. Its whole sign-off run found no miss in
-any check of the layout (placement, grid, drc, lvs, routing, setup and hold in both
-modes at SS and FF, slew, capacitance, clock slew, static drop, power,
-gate-level simulation, equivalence and crossings). What stays open is
-sign-off's ``rtl`` check, which cannot pair the registers that synthesis
-merged or recoded and reports them as differing. Our own module-level
-proof of the synthesized netlist against the RTL stands in for it
-(``scripts/own/rtl_equiv.py``). The worst hold slack is +2.1 ps over
-both modes and corners. ``signoff/pending`` lists the open rows with
-their figures.
+Release 1.0 (run release) is not signed off: its whole sign-off run
+ends ``SIGNOFF OPEN``. It found no miss in any check of the layout
+(placement, grid, drc, lvs, routing, setup and hold in both modes at SS
+and FF, slew, capacitance, clock slew, static drop, power, gate-level
+simulation, equivalence and crossings). What stays open is sign-off's
+``rtl`` check, which cannot pair the registers that synthesis merged or
+recoded and reports them as differing. Our own module-level proof of the
+synthesized netlist against the RTL stands in for it
+(``scripts/own/rtl_equiv.py``). ``signoff/pending`` lists the open rows
+with their figures.
+
+The worst hold slack is +2.1 ps over both modes and corners (FF). A top
+that times the block from its models, or flat with its own clock
+arrival and the coupling across the block's edge, can read hold inside
+the block a few ps worse than the block alone, and +2.1 ps leaves little
+for that. Time hold across the block flat at the top, with the block's
+SPEF; a miss inside the block needs a hold ECO of the block.

@@ -302,3 +302,13 @@ stage says otherwise.
      - none beyond a stock block's; routing check clean
      - 18,462 (sign-off cell area)
      - close3.rst
+   * - release (release 1.0; clean checkout of 0d99733, ``make signoff``)
+     - 90858af, 3
+     - synthesis to GDS, ``signoff run`` whole and own checks (4 h 46 min); ``make handoff``; every database byte for byte close3's
+     - +0.031 (sign-off)
+     - 0
+     - +0.0021 (sign-off)
+     - 0
+     - 0 after iteration 4; none beyond a stock block's at sign-off
+     - 18,462 (sign-off cell area)
+     - release.rst

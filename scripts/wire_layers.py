@@ -1,5 +1,9 @@
 """Wire length by layer of the clock nets, of the nets with a non-default rule and of the other nets.
 
+Clock nets are split into those that reach a register, clock gate or macro clock pin and those that join only
+clock buffers, since the global router keeps only the second kind to the clock layer range; nets that reach a
+register take the signal range.
+
 A report for the run records, not a check. Run under OpenROAD's Python on a routed database:
 
     openroad -python -no_init -no_splash -exit scripts/wire_layers.py DATABASE
@@ -11,12 +15,25 @@ import sys
 import odb
 
 
+def reaches_register(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        master = iterm.getInst().getMaster()
+        if master.isBlock() or master.isSequential() or master.getName().startswith("ICG"):
+            return True
+    return False
+
+
 def group_of(net):
     if net.getNonDefaultRule() is not None:
         return "rule nets"
     if net.getSigType() == "CLOCK":
-        return "clock nets"
+        return "clock nets to registers" if reaches_register(net) else "clock nets between buffers"
     return "other nets"
+
+
+GROUPS = ("clock nets to registers", "clock nets between buffers", "rule nets", "other nets")
 
 
 def main():
@@ -27,7 +44,7 @@ def main():
     block = database.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    lengths = {name: collections.Counter() for name in ("clock nets", "rule nets", "other nets")}
+    lengths = {name: collections.Counter() for name in GROUPS}
     counts = collections.Counter()
     for net in block.getNets():
         if net.isSpecial():
