@@ -83,7 +83,6 @@ own-checks:
 	python3 tests/scan_shift/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
 		--work $(OWN)/scan_shift || status=1; \
 	python3 tests/reset_sim/run_reset_sim.py $(RESULTS)/6_final.v --work $(OWN)/reset_sim || status=1; \
-	python3 scripts/own/rtl_equiv.py --netlist $(RESULTS)/1_2_yosys.v --work $(OWN)/rtl_equiv || status=1; \
 	exit $$status
 
 # Hand-off views of one run's final database in build/handoff (flow/handoff). HANDOFF_JOBS=1 runs one

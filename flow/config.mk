@@ -35,6 +35,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Small unpacked arrays (the edge queue's pointers and ring positions, the lane FIFO words) stay registers
+# under their own words' names. As memories they were merged into one wide word, which sign-off's rtl check
+# could not pair.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # The stock adder map (FAx1, HAxp5) gives slow carry chains at this period. Yosys's own ABC pass is dropped,
