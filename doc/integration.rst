@@ -138,7 +138,46 @@ shows how much of the window the block itself uses.
 The needed window includes the 50 ps setup and 8 ps hold uncertainty of
 ``rx_clkN``. It comes from ``make own-checks`` (``lane_capture``), which
 times the 24 data pins of each lane into their capture flops against the
-400/350 ps window.
+400/350 ps window. ``make handoff`` now runs the same check on the final
+database and hands its reports over as views (``ssca_lanes*.rpt``, see
+`Hand-off views`_). The next table gives each lane from the merged report
+of run release.
+
+.. list-table:: Lane capture in mode func, run release (ps)
+   :header-rows: 1
+
+   * - Lane
+     - Setup slack, SS / FF
+     - Hold slack, SS / FF
+     - Capture-flop skew, SS / FF
+     - ``rx_clkN`` insertion, SS / FF
+   * - 0
+     - +377.5 / +367.7
+     - +251.7 / +286.7
+     - 1.2 / 1.3
+     - 120.5 / 69.6
+   * - 1
+     - +391.5 / +377.1
+     - +247.9 / +284.1
+     - 1.1 / 0.6
+     - 114.2 / 65.4
+   * - 2
+     - +394.0 / +378.0
+     - +247.2 / +283.6
+     - 1.1 / 0.9
+     - 114.8 / 65.9
+   * - 3
+     - +388.0 / +375.0
+     - +247.1 / +282.7
+     - 2.1 / 2.4
+     - 119.4 / 69.2
+
+The slacks are the worst of the lane's 24 capture flops, with the OCV
+derate. Skew is the spread of the ``rx_clkN`` arrival across those flops
+and insertion the latest arrival, both without the derate, and the check
+holds them to 20 ps and 150 ps. In mode shift the 10 ns period makes
+every setup slack 8,334 ps larger, and hold, skew and insertion are the
+same as in func.
 
 ``rx_clkN`` must run during a lane reset. A joined lane whose clock stops
 leaves the merge after a timeout (see the interface page), and a lane
@@ -355,7 +394,10 @@ close3's views but for the GDS, SPEF and SDC headers and the order of the
 arcs in the two shift models (the same 1,450 arcs each).
 ``HANDOFF_JOBS=1`` runs one session at a time, which took 28 minutes on run base
 beside a detailed routing run. Each step's time and peak memory go to
-``steps.txt`` and each session's log to ``logs/``.
+``steps.txt`` and each session's log to ``logs/``. The lane reports were
+added after the release. With them the views of run release's final
+database took 20 minutes, of which the four lane sessions took 7, at most
+2.3 GB each.
 
 .. list-table::
    :header-rows: 1
@@ -383,6 +425,14 @@ beside a detailed routing run. Each step's time and peak memory go to
      - Constraints of each mode at each corner, standing alone
    * - ``ssca_clocks_ss.rpt``, ``ssca_clocks_ff.rpt``
      - Clock insertion delays that the models hold
+   * - ``ssca_lanes_func_ss.rpt``, ``ssca_lanes_func_ff.rpt``,
+       ``ssca_lanes_shift_ss.rpt``, ``ssca_lanes_shift_ff.rpt``
+     - Setup and hold slack of each lane capture flop against the pin
+       window, and the capture-flop skew and ``rx_clkN`` insertion of
+       each lane, for each mode and corner
+   * - ``ssca_lanes.rpt``
+     - The four lane reports merged, with the worst slack of each lane
+       and each capture flop (see `Lane inputs`_)
    * - ``README.txt``, ``MANIFEST.sha256``
      - The run, the checksum of its final database and the checksums of
        the views
@@ -413,6 +463,14 @@ hand-off constraints with that under the project's constraints, with the
 extracted parasitics, in both modes at both corners, and they agreed
 to within 0.01 ps on all 362 port bits. ``make handoff`` itself does not
 repeat that comparison.
+
+The lane reports are made by the scripts of ``make own-checks``
+(``lane_capture.tcl`` and ``lane_table.py``) on the final database with
+its own SPEF (``6_final.spef``), so that they match the own checks line
+for line. On run release that SPEF and ``ssca_ss.spef`` differ only in the
+date in their headers. A lane session that fails, and a capture flop or
+lane clock that misses the window or its targets, fail ``make handoff``
+like any other step.
 
 Known limits
 ------------

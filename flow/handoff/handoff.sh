@@ -30,14 +30,15 @@ note() {
 }
 
 # One OpenROAD session on one thread, with its wall time and peak memory. Sessions run in the work folder,
-# where extraction leaves its ssca.totCap. On run base the longest took under 3 minutes, so one that runs
-# for 20 is stopped and fails.
+# where extraction leaves its ssca.totCap. On run release the longest, a lane session, took under 4 minutes,
+# so one that runs for 20 is stopped and fails.
 timeout=${HANDOFF_TIMEOUT:-1200}
 session() {
     local name=$1 script=$2 status=0 begin=$SECONDS
     shift 2
+    [[ $script = /* ]] || script=$here/$script
     (cd "$stage/work" && env "$@" /usr/bin/time -o "$stage/logs/$name.time" -f %M timeout "$timeout" \
-        openroad -no_init -no_splash -threads 1 -exit "$here/$script" > "$stage/logs/$name.log" 2>&1) || status=$?
+        openroad -no_init -no_splash -threads 1 -exit "$script" > "$stage/logs/$name.log" 2>&1) || status=$?
     local memory=$(( $(tail -n 1 "$stage/logs/$name.time" 2>/dev/null || echo 0) / 1024 ))
     note "$name" $((SECONDS - begin)) "$memory MB" "$([ $status -eq 0 ] && echo pass || echo FAIL)"
     return $status
@@ -66,7 +67,7 @@ orfs_value() {
 
 # Inputs
 begin=$SECONDS
-for file in 6_final.odb 6_final.gds 6_final.v; do
+for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do
     [ -s "$results/$file" ] || fail "$results/$file not found"
 done
 platform=$(orfs_value PLATFORM_DIR)
@@ -138,25 +139,57 @@ for mode in func shift; do
     settle
 done
 
+# Lane capture against the pin window, as in make own-checks
+# CHECK_VALID_BEFORE and CHECK_VALID_AFTER are cleared, so that an override left in the environment cannot
+# change the window of the hand-off's reports.
+for mode in func shift; do
+    for corner in SS FF; do
+        tag=${corner,,}
+        check_corner=$([ $corner = SS ] && echo slow || echo fast)
+        start "lanes_${mode}_$tag" "$project/scripts/own/lane_capture.tcl" FLOW_HOME="$FLOW_HOME" \
+            CHECK_ODB="$results/6_final.odb" CHECK_SPEF="$results/6_final.spef" CHECK_CORNER=$check_corner \
+            CHECK_MODE=$mode CHECK_VALID_BEFORE= CHECK_VALID_AFTER= \
+            CHECK_REPORT="$stage/work/lane_capture_${check_corner}_$mode.rpt"
+    done
+    settle
+done
+
+begin=$SECONDS
+status=pass
+python3 "$project/scripts/own/lane_table.py" --reports "$stage/work" --odb "$results/6_final.odb" \
+    --output "$stage/ssca_lanes.rpt" > "$stage/logs/lane_table.log" 2>&1 || status=FAIL
+note lane_table $((SECONDS - begin)) - $status
+[ $status = pass ] || fail "lane_table failed, see $stage/logs/lane_table.log"
+for mode in func shift; do
+    cp "$stage/work/lane_capture_slow_$mode.rpt" "$stage/ssca_lanes_${mode}_ss.rpt"
+    cp "$stage/work/lane_capture_fast_$mode.rpt" "$stage/ssca_lanes_${mode}_ff.rpt"
+done
+
 # Contents
 begin=$SECONDS
 cat > "$stage/README.txt" <<EOF
 Chipinge-SSCA hand-off views of run $run, made by make handoff from its final database.
 
-ssca.gds                 layout (6_final.gds)
-ssca.v                   final netlist (6_final.v), flat
-ssca.lef                 abstract, with VDD and VSS on the M8 and M9 straps
-ssca_ss.spef             parasitics extracted with the platform's rules (rcx_patterns.rules)
-ssca_ff.spef             the same extraction: the rules hold one corner, so the FF file is a copy of the SS one
-ssca_MODE_CORNER.lib     timing models of the modes func and shift at SS and FF
-ssca_MODE_CORNER.sdc     constraints of each mode at each corner, standing alone
-ssca_clocks_CORNER.rpt   clock insertion delays that the models hold
-steps.txt                time and peak memory of each step
-logs/                    log of each OpenROAD session
+ssca.gds                    layout (6_final.gds)
+ssca.v                      final netlist (6_final.v), flat
+ssca.lef                    abstract, with VDD and VSS on the M8 and M9 straps
+ssca_ss.spef                parasitics extracted with the platform's rules (rcx_patterns.rules)
+ssca_ff.spef                the same extraction: the rules hold one corner, so the FF file is a copy of the SS one
+ssca_MODE_CORNER.lib        timing models of the modes func and shift at SS and FF
+ssca_MODE_CORNER.sdc        constraints of each mode at each corner, standing alone
+ssca_clocks_CORNER.rpt      clock insertion delays that the models hold
+ssca_lanes_MODE_CORNER.rpt  slack of each lane capture flop against the pin window, capture-flop skew
+                            and rx_clkN insertion, in each mode at SS and FF
+ssca_lanes.rpt              the four lane reports merged, with the worst slack of each lane and flop
+steps.txt                   time and peak memory of each step
+logs/                       log of each OpenROAD session
 
 The timing views rest on the SRAM macros' Liberty, which is typical only (derated by 10% in the
 constraints), so their figures are estimates. The models were written without set_driving_cell, one
-session a corner. MANIFEST.sha256 holds the checksums of the views (sha256sum -c MANIFEST.sha256).
+session a corner. The lane reports time the lane pins against data valid 400 ps before and 350 ps
+after each rising rx_clkN edge, as make own-checks does, on the final database with its own SPEF
+(6_final.spef), which comes from the same extraction rules as ssca_ss.spef. MANIFEST.sha256 holds the
+checksums of the views (sha256sum -c MANIFEST.sha256).
 The source database, 6_final.odb of run $run, has the sha256 $(sha256sum < "$results/6_final.odb" | cut -d ' ' -f 1).
 EOF
 (cd "$stage" && sha256sum ssca.* ssca_* > MANIFEST.sha256)
