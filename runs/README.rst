@@ -312,3 +312,13 @@ stage says otherwise.
      - 0 after iteration 4; none beyond a stock block's at sign-off
      - 18,462 (sign-off cell area)
      - release.rst
+   * - rtlF, rtlK, rtlM, rtlA (synthesis measures for the ``rtl`` check)
+     - 90858af, 3
+     - synthesis, floorplan, ``signoff run --only rtl``, placement
+     - -0.151 / -0.161 / -0.111 / -0.183 (placed)
+     - -2.893 / -3.577 / -1.505 / -3.753
+     - not judged
+     -
+     -
+     - 133,249 / 133,394 / 133,641 / 134,000 cells; 25,220 for rtlA
+     - equivalence.rst
