@@ -186,9 +186,11 @@ What else changed
 
 ``signoff/pending`` lost its two ``rtl`` rows, and ``make own-checks``
 no longer runs the module-level proof that stood in for the check
-(``scripts/own/rtl_equiv.py``, removed). The crossing entry of the lane
-FIFO pointers still names the binary pointers beside the Gray ones, but
-its reason no longer says that synthesis shares their top bits.
+(``scripts/own/rtl_equiv.py``, removed). With the Gray pointers' top bits
+now flops of their own, the binary pointers no longer cross, and
+sign-off's crossings check failed on the crossing entry that still named
+them (run rtlA, on the floorplan database). The entry now names the Gray
+pointers alone, and crossings passes, 10 of 10 items.
 
 Not done: the per-measure checks ran on the floorplan database, not the
 placed one; placement adds only buffers and resized cells, which the

@@ -40,7 +40,7 @@ reason = "scan chains are stitched after placement; functional mode holds scan_e
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["ahb_slave.bridge_req", "regfile.bridge_ack", "regfile.core_ready", "g_lane[*].lane_unit.u_fifo.wr_gray", "g_lane[*].lane_unit.u_fifo.wr_ptr", "g_lane[*].lane_unit.u_fifo.rd_gray", "g_lane[*].lane_unit.u_fifo.rd_ptr", "g_lane[*].lane_unit.u_fifo.rd_req", "g_lane[*].lane_unit.u_fifo.wr_ack", "g_lane[*].lane_unit.u_fifo.wr_up"]
+from = ["ahb_slave.bridge_req", "regfile.bridge_ack", "regfile.core_ready", "g_lane[*].lane_unit.u_fifo.wr_gray", "g_lane[*].lane_unit.u_fifo.rd_gray", "g_lane[*].lane_unit.u_fifo.rd_req", "g_lane[*].lane_unit.u_fifo.wr_ack", "g_lane[*].lane_unit.u_fifo.wr_up"]
 reason = "bridge request and acknowledge toggles, the core-ready level, the lane FIFO Gray pointers and the FIFO reset handshake flags, each through a two-flop synchronizer"
 
 [[crossing]]
