@@ -85,10 +85,12 @@ own-checks:
 	python3 tests/reset_sim/run_reset_sim.py $(RESULTS)/6_final.v --work $(OWN)/reset_sim || status=1; \
 	exit $$status
 
-# Hand-off views of one run's final database in build/handoff (flow/handoff). HANDOFF_JOBS=1 runs one
-# OpenROAD session at a time.
+# Hand-off views of one run's final database in build/handoff (flow/handoff), named after RUN. HANDOFF_JOBS=1
+# runs one OpenROAD session at a time.
+RUN ?= $(FLOW_VARIANT)
+
 handoff:
-	FLOW_HOME=$(FLOW_HOME) flow/handoff/handoff.sh $(RESULTS) build/handoff $(FLOW_VARIANT)
+	FLOW_HOME=$(FLOW_HOME) flow/handoff/handoff.sh $(RESULTS) build/handoff $(RUN)
 
 cases:
 	python3 model/make_cases.py --out tests/cases
