@@ -499,10 +499,12 @@ ends ``SIGNOFF OPEN``. It found no miss in any check of the layout
 and FF, slew, capacitance, clock slew, static drop, power, gate-level
 simulation, equivalence and crossings). What stays open is sign-off's
 ``rtl`` check, which cannot pair the registers that synthesis merged or
-recoded and reports them as differing. Our own module-level proof of the
-synthesized netlist against the RTL stands in for it
-(``scripts/own/rtl_equiv.py``). ``signoff/pending`` lists the open rows
-with their figures.
+recoded and reports them as differing. For release 1.0 our own
+module-level proof of the synthesized netlist against the RTL stood in
+for it (66 of 66 modules). The flow now keeps those registers as the RTL
+has them, and the check passes on the floorplan database of the new
+netlist but not yet on its final database (README, section Status), so
+no later release replaces 1.0 yet.
 
 The worst hold slack is +2.1 ps over both modes and corners (FF). A top
 that times the block from its models, or flat with its own clock

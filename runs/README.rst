@@ -322,3 +322,13 @@ stage says otherwise.
      -
      - 133,249 / 133,394 / 133,641 / 134,000 cells; 25,220 for rtlA
      - equivalence.rst
+   * - r11 (clean checkout of 3edc44b, ``make signoff`` with the synthesis measures)
+     - 90858af, 3
+     - synthesis to GDS (4 h 30 min), whole ``signoff run`` (``SIGNOFF FAIL``: rtl), own checks (core_clk skew 84.2 ps at SS fails), ``make handoff``
+     - +0.019 (sign-off)
+     - 0
+     - +0.0041 (sign-off)
+     - 0
+     - 0 after 6 passes; none beyond a stock block's at sign-off
+     - 18,666 (sign-off cell area)
+     - r11.rst

@@ -165,7 +165,7 @@ parasitics (``scripts/check_constraints.tcl``).
 Together the three cost 968 cells (0.7%), 62 flops and 143 um2 (0.6%).
 Placed setup moves by a few tens of ps either way between these runs,
 which is within what a different netlist does to placement, and the
-tree and its repair close it (``runs/r11.rst``). Each measure alone
+tree and its repair closed it in run r11 (``r11.rst``). Each measure alone
 still leaves thousands of registers open, because the classes feed one
 another: the edge queue's pointers read ``fill[0]`` (merged) and
 ``flags`` (memory words), and the whole track unit reads the queue.
@@ -192,7 +192,7 @@ sign-off's crossings check failed on the crossing entry that still named
 them (run rtlA, on the floorplan database). The entry now names the Gray
 pointers alone, and crossings passes, 10 of 10 items.
 
-Not done: the per-measure checks ran on the floorplan database, not the
-placed one; placement adds only buffers and resized cells, which the
-check pairs, and the whole sign-off run of run r11 ran it again on the
-final database.
+The per-measure checks ran on the floorplan database, not the placed
+one. On run r11's final database of the same netlist the check fails
+again, on 705 of 16,636 registers (``r11.rst``), so some stage after
+the floorplan breaks the pairing. That stage is not found yet.

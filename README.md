@@ -11,66 +11,70 @@ AHB-Lite slave sets it up and reads its counters and its edge and TIE
 records. The core runs at 900 MHz at SS (0.63 V, 100 C) and holds 18 SRAM
 macros.
 
-![Routed layout of release 1.0 (run release)](runs/close3.png)
+![Routed layout of run r11](runs/r11.png)
 
 ## Status
 
-**Release 1.0** is commit 0d99733, with the RTL frozen at 90858af. It is
-**not signed off**: the whole sign-off run of the release ends
-`SIGNOFF OPEN`, because sign-off's `rtl` check stays open on its two
-rows in `signoff/pending`, which are faults of the command (`tool:`,
-below), with `scripts/own/rtl_equiv.py` standing in. Every other check
-passes: placement, the supply grid, drc, lvs, routing, setup and hold in
-both modes at SS and FF, slew, capacitance, clock slew, static drop,
-power, gate-level simulation, equivalence and crossings, as well as every
-own check. `signoff run --release` was not run, since an item is open.
+The block is **not signed off**. Main's flow now synthesizes the RTL
+with its registers kept as written (no FSM recoding, no merged
+registers, small arrays as registers), and sign-off's `rtl` check,
+which release 1.0 left open on two `tool:` rows, passes on the
+floorplan database of that netlist (`runs/equivalence.rst`). Run r11 is `make signoff` of that netlist
+from a clean checkout of commit 3edc44b (`runs/r11.rst`). Its whole sign-off run ends
+`SIGNOFF FAIL`: 26 checks pass, and `rtl`, which passed on the
+floorplan database of the same netlist (run rtlA), fails on the final
+database on 705 of 16,636 registers. It leaves 54 RTL and 28 netlist
+registers unpaired, in the edge queue's ring positions and flags, the
+repack's settle state and a few sign bits, and the rest read those. The
+stage of the flow after which the pairing breaks is not yet found, so
+the row in `signoff/pending` is a miss, not a fault of the command.
+Of our own checks, every one passes but the core_clk tree: its skew at
+SS is 84.2 ps against the specification's 80 ps, between an SRAM clock
+pin (229.3 ps) and the latest register (313.5 ps). Release 1.0's tree
+gave 68.2 ps on the netlist before the change. The miss stands in
+`signoff/pending` and is the next work, so no new release was declared.
 
-The figures below come from run release: `make signoff` from a clean
-checkout of 0d99733, with an empty `build/`, in 4 h 46 min on 8 threads
-(`runs/release.rst`), then `make handoff` on its final database. Every
-database of that run is byte for byte the one of run close3, which was
-made stage by stage from the same synthesized netlist (`runs/close3.rst`),
-so close3's records of its stages hold for the release. The commits after
-0d99733 add the run's records and documents, a report script
-(`scripts/wire_layers.py`, which `make` does not run) and the new header
-line of `doc/pin_order.csv`; no other file that `make` reads changed. Timing
-figures rest on the SRAMs' typical-only Liberty files and are estimates.
+**Release 1.0** stays the latest release: commit 0d99733, RTL frozen at
+90858af, hand-off views of run release, not signed off (`runs/release.rst`).
 
-| Target | Limit | Measured | Run |
+The figures below come from run r11 (flow at 3edc44b, checks and
+hand-off at 0f2bc15, which changes no file that the flow reads) and,
+for comparison, from run release. Timing figures rest on the SRAMs'
+typical-only Liberty files and are estimates.
+
+| Target | Limit | Run r11 | Run release (release 1.0) |
 |---|---|---|---|
-| Sustained throughput (workload run) | at least 2.4 values/ns | 2.4008 | bench, `test=workload` |
-| Capacity (all rx clocks at 1.111 ns) | at least 2.65 values/ns | 2.6983 | bench, `test=capacity` |
-| Bench runs passing | 12 of 12 | 12 of 12 | whole sign-off run, run release |
-| Mutants caught | signoff's bars | passed; 2 survivors, equivalent at the interface (`tb/README.rst`) | whole sign-off run, run release |
-| Line and branch coverage | signoff's bars | passed | whole sign-off run, run release |
-| Cells | ceiling 144,000 synthesized | 133,032 at SLOTS = 3 | run release, synthesis (the same netlist as runs close and close3) |
-| Die area | 51,310 to 51,325 um2 | 51,317 um2 (284.526 x 180.36 um) | frozen outline |
-| SLVT share, final utilization | at most 25%, 70% | 17.7%; 55.1% | run release, own checks |
-| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 301.6 / 217.3 ps, 68.2 / 53.5 ps | run release, routed, own checks |
-| rx_clk insertion and capture-flop skew, SS / FF | 150 ps, 20 ps | at most 121.1 / 69.8 ps; capture skew at most 2.4 ps | run release, own checks |
-| Lane pin window, both modes, SS and FF | met | worst +367.7 ps setup, +247.1 ps hold | run release, own checks |
-| Global routing overflow | none | none (M2 51.7% used) | run release, global route |
-| Detailed routing markers | none | 0 after 4 iterations (2 h 28 min, 46.3 GB) | run release |
-| Setup and hold, both modes, SS and FF (extracted) | met | met (worst setup +30.8 ps, hold +2.1 ps) | whole sign-off run, run release |
-| Slew, capacitance | limits | no pin over | whole sign-off run, run release |
-| Clock slew at TT | 60 ps | no pin over | whole sign-off run, run release |
-| Supply grid, wells | in one piece, taps within 30 um | passes | whole sign-off run, run release |
-| Static IR drop | 2.5% per rail | 1.55% (VDD, 10.9 mV), 1.76% (VSS, 12.3 mV) | whole sign-off run, run release |
-| DRC | no class beyond a stock block's | none beyond a stock block's (the deck ran on 111 of the die's 551 windows) | whole sign-off run, run release |
-| LVS shorts and opens | none | none | whole sign-off run, run release |
-| Router's check of the final wires | no marker, no short or open | none | whole sign-off run, run release |
-| RTL equivalence | proved | `rtl` fails on unpaired registers (a fault of the command); `equiv` passes; module equivalence 66 of 66 | whole sign-off run, run release; `scripts/own/rtl_equiv.py` |
-| Power (bench workload, TT) | none | 134.1 mW | whole sign-off run, run release |
-| Whole sign-off run | SIGNOFF PASS | `SIGNOFF OPEN`: 27 checks pass; `rtl` open on its two `tool:` rows | run release, `runs/release.rst` |
+| Sustained throughput (workload run) | at least 2.4 values/ns | 2.4008 | 2.4008 |
+| Capacity (all rx clocks at 1.111 ns) | at least 2.65 values/ns | 2.6983 | 2.6983 |
+| Bench runs, mutants, coverage | 12 of 12; signoff's bars | pass | pass |
+| Cells | ceiling 144,000 synthesized | 134,000 | 133,032 |
+| Die area | 51,310 to 51,325 um2 | 51,317 um2 (284.526 x 180.36 um) | same |
+| SLVT share, final utilization | at most 25%, 70% | 17.95%; 55.49% | 17.7%; 55.1% |
+| core_clk insertion, SS / FF | 350 ps | 313.5 / 223.0 ps | 301.6 / 217.3 ps |
+| core_clk skew, SS / FF | 80 ps | **84.2** / 63.6 ps (fails at SS) | 68.2 / 53.5 ps |
+| rx_clk insertion, capture-flop skew, SS / FF | 150 ps, 20 ps | at most 122.1 / 71.3 ps; at most 2.5 ps | at most 121.1 / 69.8 ps; at most 2.4 ps |
+| Lane pin window, both modes, SS and FF | met | worst +369.5 ps setup, +241.9 ps hold | +367.7, +247.1 |
+| Global routing overflow | none | none (M2 52.3% used) | none (M2 51.7%) |
+| Detailed routing markers | none | 0 after 6 passes (2 h 54 min, 46.1 GB) | 0 after 4 iterations (2 h 28 min, 46.3 GB) |
+| Setup and hold, both modes, SS and FF (extracted) | met | met (worst setup +19.3 ps, hold +4.1 ps) | met (+30.8 ps, +2.1 ps) |
+| Slew, capacitance, clock slew | limits, 60 ps at TT | no pin over | no pin over |
+| Supply grid, wells | in one piece, taps within 30 um | passes | passes |
+| Static IR drop | 2.5% per rail | 1.45% (VDD, 10.1 mV), 1.66% (VSS, 11.6 mV) | 1.55%, 1.76% |
+| DRC | no class beyond a stock block's | none beyond a stock block's (the deck ran on 111 of the die's 551 windows) | the same |
+| LVS shorts and opens, router's check of the final wires | none | none | none |
+| RTL equivalence | proved | `rtl` fails on 705 of 16,636 registers (passes on the floorplan database, run rtlA); `equiv` passes | `rtl` open on 4,228 of 16,483 (`tool:`); module proof 66 of 66 |
+| Power (bench workload, TT) | none | 134.3 mW | 134.1 mW |
+| Whole sign-off run | SIGNOFF PASS | `SIGNOFF FAIL`: 26 checks pass, `rtl` fails | `SIGNOFF OPEN`: 27 pass, `rtl` open |
 
 ## RTL freeze
 
 The RTL is frozen at commit 90858af with SLOTS = 3. Its synthesis has
-133,032 cells and 25,077 um2 of area (run close), 8,707 um2 of it in the
-18 SRAMs. The outline stays as derived in the specification (section
+134,000 cells and 25,220 um2 of area (run r11; 133,032 cells and 25,077
+um2 before the synthesis measures), 8,707 um2 of it in the 18 SRAMs. The outline stays as derived in the specification (section
 Floorplan): die 284.526 x 180.36 um, core 280.206 x 176.04 um from
-(2.16, 2.16), 1.59:1. That is 50.9% utilization for the synthesized
-netlist and 53.2% once the scan swap has made every flop a scan flop.
+(2.16, 2.16), 1.59:1. That was 50.9% utilization for run close's
+synthesized netlist and 53.2% once the scan swap had made every flop a
+scan flop. Run r11's floorplan reports 26,563 um2 of cells, 54%.
 An RTL change needs a reason from a report, a review or a failing test,
 named in its commit. SLOTS = 5 is outside the range that works
 (specification, section Sizing).
@@ -101,14 +105,15 @@ block off. It also uses OpenROAD-flow-scripts with its ASAP7 platform
 needs its handling of the cells' timing-check signals).
 
 Detailed routing of the whole block peaked at 46.3 GB on 8 threads in
-run release (46.1 GB in close3, 45.6 GB in run close, 44 GB on 10 threads
-in run base). The memory grows with the routed share of the first
+run release (46.1 GB in r11 and close3, 45.6 GB in run close, 44 GB on
+10 threads in run base). The memory grows with the routed share of the first
 iteration, not with the thread count. A machine of 47 GB therefore needs
 swap besides: `make route` stops at once with a message when memory and
 swap together are under 56 GB. We added a 32 GB swap file outside the
 checkout for it; it was empty each time we looked during the routing of
-close2, close3 and release. On such a machine `make signoff` from a
-clean checkout took 4 h 46 min (run release), 3 h 52 min of it to the GDS.
+close2, close3, release and r11. On such a machine `make signoff` from a
+clean checkout took 4 h 46 min (run release), 3 h 52 min of it to the GDS;
+run r11 took 4 h 30 min to the GDS.
 The ECO's second stage (`ECO_REROUTE=1`) needs as much memory again,
 since the router's first iteration walks the whole block.
 
@@ -142,46 +147,48 @@ against the pin window in both modes at SS and FF with capture skew and
 rx_clk insertion (`lane_capture.tcl`, `lane_table.py`), the rows and
 pins of the final database (`check_floorplan.py`), SLVT share and
 utilization (`cell_usage.py`), a scan shift through all 16 chains
-(`tests/scan_shift`), a four-state reset simulation (`tests/reset_sim`)
-and, standing in for the part of sign-off's `rtl` check that cannot pair
-registers, a module-level equivalence of the RTL and the synthesized
-netlist (`scripts/own/rtl_equiv.py`).
+(`tests/scan_shift`) and a four-state reset simulation
+(`tests/reset_sim`).
 
 ## Hand-off views
 
 `make handoff` writes the GDS, the final netlist, an abstract LEF, SPEF
 at SS and FF, Liberty models and stand-alone SDC for each mode at SS and
-FF. Every timing view rests on the SRAMs' typical-only Liberty files, so
-its figures are estimates. The platform has one set of extraction rules,
+FF, and the lane reports: each lane's capture flops against the pin
+window in both modes at SS and FF, with capture-flop skew and rx_clk
+insertion. Every timing view that involves the SRAMs rests on their
+typical-only Liberty files, so its figures are estimates. The platform has one set of extraction rules,
 so the FF SPEF is the same extraction as the SS one.
 
 ## Open items
 
-Each open sign-off item stands in `signoff/pending` with its figure.
-What release 1.0 leaves:
+Each open item stands in `signoff/pending` with its figure. What main
+leaves after run r11:
 
-- Sign-off's `rtl` check reports registers that it cannot pair as
-  differing (4,228 of 16,483); the rows say so (`tool:`), and
-  `scripts/own/rtl_equiv.py` stands in (66 of 66 modules proved in run
-  release). Tried again with signoff 1.6d, on close3 alone and in the
-  release's whole run, with the same result.
+- Sign-off's `rtl` check fails on run r11's final database (705 of
+  16,636 registers, above). The next step is the check on the placed,
+  tree and routed databases of the run, to find the stage.
+- core_clk skew at SS is 84.2 ps against 80 ps (own check `clock_tree`),
+  from an SRAM clock pin at 229.3 ps to a register at 313.5 ps. The new
+  netlist's tree was not tuned yet. Setup and hold pass at sign-off with
+  it.
 - The ECO's second stage (cells added and moved, local reroute) has not
   been seen to finish: the router's incremental mode costs a pass over
   the whole block. Its first stage (threshold-voltage swaps, replayed on
   the routed database) is in `make final` and found nothing to repair in
-  close2, close3 or release.
-- Hold is met with +2.1 ps at FF (both modes). A top that times the
-  block flat may read hold inside it a few ps worse than the block
-  alone, so the integration notes ask for flat hold timing across it.
-- The worst static drop lies in the pin channels of the south row
-  (1.76% on VSS), where the macros' M7 straps do not reach.
-- The 706 clock nets that reach registers run 98% on M2 and M3: the
-  global router keeps only the nets between clock buffers (92% on M6 and
-  M7) to the clock layer range (`runs/release.rst`). Insertion, skew and
-  clock slew pass, so it is left as it is.
-- The hand-off views carry the run name `base`, the flow variant of the
-  clean checkout; `runs/release.rst` names them. A few notes in the
-  integration notes still name run base (the first full pass), where a
-  figure was not measured again.
+  close2, close3, release or r11.
+- Hold is met with +4.1 ps at FF in run r11 (+2.1 ps in release 1.0).
+  A top that times the block flat may read hold inside it a few ps
+  worse than the block alone, so the integration notes ask for flat hold
+  timing across it.
+- The worst static drop lies in the pin channels of the south row,
+  where the macros' M7 straps do not reach.
+- The 706 clock nets that reach registers run 98% on M2 and M3 in run
+  release: the global router keeps only the nets between clock buffers
+  to the clock layer range (`runs/release.rst`). Insertion and clock
+  slew pass, so it is left as it is.
+- A few notes in the integration notes still name run base (the first
+  full pass), where a figure was not measured again. The integration
+  notes carry release 1.0's figures, since run r11 is not a release.
 - SLOTS works at 3 and 4, not at 5 (specification, section Sizing).
 - The cell count is 2.8 times the planned 48,000, under the ceiling.
