@@ -194,5 +194,6 @@ pointers alone, and crossings passes, 10 of 10 items.
 
 The per-measure checks ran on the floorplan database, not the placed
 one. On run r11's final database of the same netlist the check fails
-again, on 705 of 16,636 registers (``r11.rst``), so some stage after
-the floorplan breaks the pairing. That stage is not found yet.
+again, on 705 of 16,636 registers (``r11.rst``). The pairing breaks in
+the global placement step, where the scan chains are stitched; why is
+not found yet.

@@ -80,6 +80,17 @@ as many jobs as the machine has cores. The ``--record`` run took
             note: 28 registers of the final netlist have no partner: track.edge_queue.first[0], ...
     SIGNOFF FAIL ssca (not signed off): 26 passed; failed: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+The ``--release`` run in the clean checkout took 1 h 45 min and ends
+with the same ``rtl`` failure and one more, since it compared its
+figures with release 1.0's record::
+
+    fail wire_length_um: 1.0509e+06, recorded as 1.0298e+06 (within 2.06e+04)
+    SIGNOFF FAIL ssca (not signed off): 26 passed; failed: rtl, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record now holds run r11's figures, so that miss is gone with this
+commit. ``lock`` was not applicable in either folder, where the command
+found no lock to compare with; CI runs it on every landing.
+
 ``rtl`` alone on the same database, on a quiet machine, gives the same
 705 registers in 838 s, so the load did not cause it. On the floorplan
 database of the same synthesized netlist the check passed, 7 of 7 items
@@ -87,7 +98,31 @@ database of the same synthesized netlist the check passed, 7 of 7 items
 that release 1.0 left unpaired for a cascade (class f there): the edge
 queue's ``first``, ``slot_at`` and ``flags`` and the repack's
 ``settle``, with 39 undecided points besides, against 59 in run rtlA.
-Which stage of the flow breaks the pairing was not found in this run.
+The check on the run's own earlier databases narrows the stage down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database of run r11
+     - ``rtl``
+   * - ``2_1_floorplan.odb`` (the scan swap done), as run rtlA's
+     - passes, 7 of 7 items
+   * - ``3_2_place_iop.odb`` (before global placement)
+     - passes, 7 of 7 items
+   * - ``3_3_place_gp.odb`` (global placement, chains stitched)
+     - 706 of 16,636 registers
+   * - ``3_place.odb``
+     - 706 of 16,636 registers
+   * - ``4_cts.odb``
+     - 706 of 16,636 registers
+   * - ``6_final.odb``
+     - 705 of 16,636 registers
+
+So the pairing breaks in the global placement step, whose hook stitches
+the scan chains (``flow/scan_stitch.tcl``, run after global placement).
+Functional mode holds ``scan_en`` and ``test_mode`` low, so the chains
+should not change what the check compares; why they do is the next
+step.
 
 Every other check passes: setup +19.3 ps (func, SS) and hold +4.1 ps
 (FF); static drop 1.45% (10.1 mV) on VDD and 1.66% (11.6 mV) on VSS,

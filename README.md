@@ -25,9 +25,11 @@ from a clean checkout of commit 3edc44b (`runs/r11.rst`). Its whole sign-off run
 floorplan database of the same netlist (run rtlA), fails on the final
 database on 705 of 16,636 registers. It leaves 54 RTL and 28 netlist
 registers unpaired, in the edge queue's ring positions and flags, the
-repack's settle state and a few sign bits, and the rest read those. The
-stage of the flow after which the pairing breaks is not yet found, so
-the row in `signoff/pending` is a miss, not a fault of the command.
+repack's settle state and a few sign bits, and the rest read those. It
+passes on the database before global placement and fails on the one
+after it, whose hook stitches the scan chains. Why the stitching breaks
+the pairing is not yet found, so the row in `signoff/pending` is a
+miss, not a fault of the command.
 Of our own checks, every one passes but the core_clk tree: its skew at
 SS is 84.2 ps against the specification's 80 ps, between an SRAM clock
 pin (229.3 ps) and the latest register (313.5 ps). Release 1.0's tree
@@ -166,8 +168,8 @@ Each open item stands in `signoff/pending` with its figure. What main
 leaves after run r11:
 
 - Sign-off's `rtl` check fails on run r11's final database (705 of
-  16,636 registers, above). The next step is the check on the placed,
-  tree and routed databases of the run, to find the stage.
+  16,636 registers, above). It breaks at the scan stitching after
+  global placement (`runs/r11.rst`); the next step is to find why.
 - core_clk skew at SS is 84.2 ps against 80 ps (own check `clock_tree`),
   from an SRAM clock pin at 229.3 ps to a register at 313.5 ps. The new
   netlist's tree was not tuned yet. Setup and hold pass at sign-off with
