@@ -9,13 +9,17 @@ set scan_budget 0
 source constraints/ssca_ports.sdc
 
 # Test controls
-set_input_delay -clock core_clk 0 [get_ports "scan_en test_mode"]
+set_input_delay -clock core_clk 0 [get_ports test_mode]
+set_input_delay {*}$core_outside 0 [get_ports scan_en]
 
 # scan_en and test_mode are left free, so that the flow builds their fan-out trees and repairs the shift paths.
 # Shift gives scan_en 6 ns. A 2 ns bound keeps both trees short without ranking them against core paths.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports "scan_en test_mode"]
-# Both are static in functional use, and shift hold is judged with the shift constraints.
-set_false_path -hold -from [get_ports "scan_en test_mode"]
+# test_mode is static in every mode, so it has no hold relation.
+set_false_path -hold -from [get_ports test_mode]
+# scan_en keeps its hold check, from the mean core_clk arrival as in shift. Shift hold has the same edge on both
+# sides, and so does the worst edge pair of these clocks, so the flow repairs the shift hold of scan_en at every
+# SE pin, on rx_clkN and hclk too, where ssca_ports.sdc waives hold at the D pins only.
 
 # Flow margins on two groups of endpoints, which sign-off's constraints don't carry
 # In run close, the extracted block read these paths worse than global routing had: hold into the SRAM data

@@ -65,21 +65,25 @@ foreach lane {0 1 2 3} {
     # Read pointer (Gray) and reset flag into rx_clkN within one core period, so that the Gray bits stay one step apart.
     # In shift this also covers scan_en into the lane's flops, and one shift period is its ordinary limit there.
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
-    # Asynchronous clocks have no hold relation, and the synchronizers absorb the metastability.
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
+    # Asynchronous clocks have no hold relation at the D pins, where the crossings end and the synchronizers absorb
+    # the metastability. The SE pins keep their hold check: scan_en is timed on core_clk, and in shift, where every
+    # clock is the tester's, its hold into the lane's flops is real.
+    set lane_data [get_pins -of_objects [all_registers -clock rx_clk$lane -cells] -filter "name == D"]
+    set_false_path -hold -from [get_clocks core_clk] -to $lane_data
 }
 
 # AHB bridge crossings
-# Request toggle and the held address and write data into core_clk within one core period. The data is held
-# until the acknowledge returns, so it only has to settle before the synchronized request is seen.
+# Request of the four-phase handshake and the held address and write data into core_clk within one core period.
+# The data is held until the acknowledge returns, so it only has to settle before the synchronized request is seen.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # Asynchronous clocks have no hold relation, and the synchronizers absorb the metastability.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
-# Acknowledge toggle, core-ready flag and held read data into hclk, bounded like the request.
+# Acknowledge, core-ready flag and held read data into hclk, bounded like the request.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-# Asynchronous clocks have no hold relation, and the synchronizers absorb the metastability.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+# Hold is waived at the D pins alone, as for the lanes, so that scan_en keeps its shift hold check at the SE pins.
+set bus_data [get_pins -of_objects [all_registers -clock hclk -cells] -filter "name == D"]
+set_false_path -hold -from [get_clocks core_clk] -to $bus_data
 
 # Scan ports, on the clock of each chain: 0 to 3 on the lanes, 4 on hclk, 5 to 15 on core_clk. A mode that
 # times them sets scan_budget, the time outside the block. The mean arrival is found once a clock, because each

@@ -41,7 +41,7 @@ reason = "scan chains are stitched after placement; functional mode holds scan_e
 [[crossing]]
 scheme = "synchroniser"
 from = ["ahb_slave.bridge_req", "regfile.bridge_ack", "regfile.core_ready", "g_lane[*].lane_unit.u_fifo.wr_gray", "g_lane[*].lane_unit.u_fifo.rd_gray", "g_lane[*].lane_unit.u_fifo.rd_req", "g_lane[*].lane_unit.u_fifo.wr_ack", "g_lane[*].lane_unit.u_fifo.wr_up"]
-reason = "bridge request and acknowledge toggles, the core-ready level, the lane FIFO Gray pointers and the FIFO reset handshake flags, each through a two-flop synchronizer"
+reason = "bridge request and acknowledge levels of the four-phase handshake, the core-ready level, the lane FIFO Gray pointers and the FIFO reset handshake flags, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -60,13 +60,13 @@ reason = "in test mode the reset synchronizers are bypassed, so the tester's res
 scheme = "qualified"
 from = ["ahb_slave.bridge_write", "ahb_slave.bridge_wdata", "ahb_slave.bridge_addr"]
 to = ["regfile.access_write", "regfile.access_wdata", "regfile.access_addr"]
-reason = "bridge request words, held by the slave until the acknowledge returns and taken when the synchronized request toggles"
+reason = "bridge request words, held by the slave until the acknowledge returns and taken when the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["regfile.bridge_error", "regfile.bridge_rdata"]
 to = ["ahb_slave.hreadyout", "ahb_slave.hresp", "ahb_slave.phase", "ahb_slave.hrdata"]
-reason = "bridge answer words, held by the core side and taken when the synchronized acknowledge toggles"
+reason = "bridge answer words, held by the core side while the acknowledge is high and taken when the synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "qualified"
