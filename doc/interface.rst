@@ -113,8 +113,10 @@ lane. With ``rxN_valid`` high the record carries one data edge, at time
 carries at most one edge a window, so the block receives at most four
 edges a window.
 
-A record whose window number is not the previous record's plus one is
-counted in the lane's ``SEQ_ERR`` counter and is still used.
+While a lane is joined, a record whose window number is not the
+previous record's plus one is counted in the lane's ``SEQ_ERR`` counter
+and is still used. The record with which a lane joins (after a reset, an
+enable or a timeout) is not compared with any earlier record.
 
 The block extends each window number to a 38-bit window count and each
 edge time to 48 bits. Edges leave the block as TIE values in time order.
@@ -128,6 +130,8 @@ A lane is *enabled* when its bit of ``CTRL.LANE_EN`` is set. A lane that
 is out of reset is read by the core in every window whether it is enabled
 or not, and the records of a lane that is not joined are discarded. An
 enabled lane *joins* the merge when a record of it reaches the core.
+A joined lane whose bit is cleared leaves the merge at once, without a
+``TIMEOUT`` count.
 
 The core emits windows in order. For each window it waits until every
 joined lane has delivered its record for that window. A joined lane
@@ -142,7 +146,12 @@ that the core has already emitted is *late*: it is dropped and counted
 in the lane's ``LATE`` counter.
 
 When no lane is joined, the first record to join sets the window count
-to ``{WINDOW_BASE, window}``, and the tracking loop restarts.
+to ``{WINDOW_BASE, window}``, and the tracking loop restarts. A ``LANE_EN``
+write that replaces every joined lane by others (0x5 to 0xA, for example)
+can be such a first join or not. If one of the new lanes has a record
+waiting in the cycle of the write, the new lanes join the running count.
+Otherwise the merge is left empty and their first record makes a first
+join.
 
 Accepted and refused edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
