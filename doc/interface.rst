@@ -210,8 +210,13 @@ response, for:
 
 The hclk registers (``ID``, ``SCRATCH``, ``HSTATUS``) answer with no
 wait state. Every other access crosses to ``core_clk`` and is answered
-with wait states, between 4 and 20 hclk cycles. Accesses complete in the
-order they were issued.
+after 4 to 20 wait states (hclk cycles with ``hreadyout`` low) with
+``hclk`` at 250 MHz and ``core_clk`` at 250 MHz or more. At 900 MHz a
+register access has 5 and a record or profile read 6, and one more when
+the transfer follows the previous one at once. A core access in the
+first 8 cycles after ``hresetn`` rises also waits for the slave to
+settle, up to 13 wait states in all. Accesses complete in the order they
+were issued.
 
 Registers
 ~~~~~~~~~
