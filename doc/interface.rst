@@ -263,7 +263,9 @@ cleared by any write.
      - 0
      - [3:0] ``JOINED``; [7:4] ``TIMED_OUT`` (sticky, write 1 to clear);
        [8] ``PROFILE_APPLIED``; [9] ``ESTIMATOR_BUSY``; [10]
-       ``LOOP_RUNNING``; [11] ``APPLIED_BANK``, the coefficient bank
+       ``LOOP_RUNNING``, set by the first restart batch after a core
+       reset and cleared only by a core reset, so it does not show that
+       the loop has locked; [11] ``APPLIED_BANK``, the coefficient bank
        that applies
    * - 0x0108
      - ``FREQ_INIT``
@@ -371,11 +373,12 @@ cleared by any write.
      - Bank b, segment s at 0x9000 + 0x400 b + 8 s: word 0 node,
        word 1 slope
 
-``FREQ_INIT``, ``SSC_CFG`` and ``WINDOW_BASE`` are sampled at each loop
-restart, so a write takes effect at the next one. ``KP``, ``KI`` and
-``KR`` are read by every batch, so a write takes effect within a few
-batches. A write and a counter increment in the same cycle leave the
-counter at 0. Record and profile entries that hold no data read 0.
+``FREQ_INIT`` and ``SSC_CFG`` are sampled at each loop restart and
+``WINDOW_BASE`` at each first join, so a write takes effect at the next
+one. ``KP``, ``KI`` and ``KR`` are unsigned. They are read by every
+batch, so a write takes effect within a few batches. A write and a
+counter increment in the same cycle leave the counter at 0. Record and
+profile entries that hold no data read 0.
 
 A legal ``SSC_CFG`` has L at least 8,192 and L x 2^k from 65,536 to
 2^24 inclusive, with k at most 6.
