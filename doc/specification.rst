@@ -68,9 +68,10 @@ error over a full 2^24-tick offset stays under 2^-8 UI even with
 fraction bits than the detectors use, so that frequency steps for SSC
 tracking (about 4,700 LSB a batch at 0.5% spread, 33 kHz and a UI of 128 ticks) are not lost.
 Raw TIE lies in [-0.5, 0.5) UI, so its sum over five slots fits 35 bits.
-A segment collects at most L x 2^k / 512 edges in each slot group, at
-most 32,768 with L x 2^k at most 2^24, so a 16-bit count and a 48-bit sum
-of raw TIE never overflow.
+A segment collects at most L x 2^k / 384 edges in each slot group,
+because at SLOTS = 3 full batches put two of every three edges in the
+even slots. That is at most 43,691 with L x 2^k at most 2^24, so a
+16-bit count and a 48-bit sum of raw TIE never overflow.
 
 Processing
 ----------
