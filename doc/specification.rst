@@ -214,8 +214,10 @@ first edge time of the restart batch:
 of segment ``s`` in the accumulating pair, in the bank of its slot group
 (even or odd slot). At a restart both pairs are emptied, the estimator
 stops, no profile applies (an unapplied one is dropped), and pair 0
-accumulates. The applied bank is kept, so the next profile is written
-into the other one. After a core reset bank 0 counts as applied.
+accumulates. The applied bank's number (``APPLIED_BANK``) is kept, so
+the next profile is written into the other bank, and each bank reads 0
+in the profile window until the estimator writes a profile into it.
+After a core reset bank 0 counts as applied.
 
 **Span ends.** At the first batch of a new span, in this order:
 
@@ -229,6 +231,11 @@ into the other one. After a core reset bank 0 counts as applied.
 In steady running the profile measured over span ``sigma`` therefore
 applies through span ``sigma + 2``. The estimator empties its pair when
 it finishes.
+The estimator is busy for 4,329 core cycles, or 4,362 for the first
+profile after a restart, when it also divides for ``floor(2^40 / L)``.
+The count depends neither on ``L`` nor on the traffic. At 900 MHz that
+is 4.8 us, well inside the shortest span (2^23 ticks, 13.7 us), so a
+span end finds the estimator busy only after a stall of the batches.
 
 **Estimator.** For each segment ``s`` with ``c`` the sum of both banks'
 counts and ``x`` the sum of their sums:
