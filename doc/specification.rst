@@ -434,15 +434,17 @@ result as a synchronous reset, since ASAP7's scan flops have no reset
 pin. In test_mode the pin bypasses the synchronizer. ``hresetn`` is used
 directly as a synchronous reset in the hclk domain, because AHB-Lite
 releases it in step with ``hclk`` and a master may start a transfer in
-the first cycle after it. Only its copy into ``core_clk`` is
-synchronized.
+the first cycle after it. It reaches nothing outside the AHB slave.
 
 The crossings are the lane FIFOs' Gray pointers and their reset flags,
 the FIFO words read by the core, the hclk/core request/acknowledge
 bridge with its data held stable, and the reset pins. Each is bounded
 by ``set_max_delay -ignore_clock_latency`` with ``set_false_path
--hold``. Clock gates (``ssca_clock_gate``) stop the record write logic
-and the estimator while they are idle.
+-hold``. Out of ``core_clk`` the hold waiver covers only the D pins of
+the ``rx_clkN`` and ``hclk`` flops, so that ``scan_en``, which is timed
+on ``core_clk``, keeps its shift hold check at their SE pins. Clock
+gates (``ssca_clock_gate``) stop the record write logic and the
+estimator while they are idle.
 
 Minimum reset lengths follow from the synchronizers and handshakes. A
 core reset must reach the far side of every lane FIFO and of the bridge
