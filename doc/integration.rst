@@ -480,7 +480,7 @@ clocks. The bound follows from the 8-entry lane FIFO and the crossing
 latency (specification, section Merge and acceptance), for 600 MHz lanes
 and a 900 MHz core. The bench holds lane 0 three windows ahead for 128
 windows without losing a record, and four windows ahead it loses 13 of
-588, each counted in ``SEQ_ERR`` and with the output still in order
+588, each skip counted in ``SEQ_ERR`` and with the output still in order
 (``test=lanes``). A lane that stays further ahead goes on losing about
 one record in ten windows.
 
@@ -489,8 +489,10 @@ SLOTS is 3, so the core takes at most three edges in each core cycle,
 600 MHz. The bench measured 2.4008 values/ns sustained at full lane load
 and 2.6983 values/ns of capacity (all ``rx_clkN`` at 1.111 ns). A batch
 never crosses an SSC segment boundary, which costs a little of that
-capacity, and edges are refused only while ``tie_ready`` holds the
-output queue full. ``ID[7:0]`` reads SLOTS. The lanes are timed at
+capacity. With the lanes at 600 MHz, edges are refused only while
+``tie_ready`` holds the output queue full. With every ``rx_clkN`` at
+1.111 ns, edges beyond 2.7 G edges/s are refused with ``tie_ready``
+high. ``ID[7:0]`` reads SLOTS. The lanes are timed at
 600 MHz only.
 
 Release 1.0 (run release) is not signed off: its whole sign-off run
