@@ -288,8 +288,9 @@ Scan
 ``test_mode`` and ``scan_en`` must be tied low in functional use. For
 scan shift, ``test_mode`` is held high for the whole test, every clock
 runs at 100 MHz and ``scan_en`` is timed on ``core_clk`` with 4,000 ps
-from the mean arrival. Each ``scan_in`` and ``scan_out`` has 4,000 ps
-from the mean arrival of its chain's clock. The block has 16 chains,
+from the mean arrival. Its hold is checked at the SE pin of every flop,
+those on ``rx_clkN`` and ``hclk`` included. Each ``scan_in`` and
+``scan_out`` has 4,000 ps from the mean arrival of its chain's clock. The block has 16 chains,
 each inside one clock domain, so they need no lockup latches. ASAP7's
 scan flop has only a QN output, so a chain of odd length inverts.
 
