@@ -48,9 +48,10 @@ Clocks
 
 The six clocks are asynchronous to each other, and the block needs no
 phase relation between them. ``core_clk`` comes from the clock generator
-at the SE corner and may run at 900 MHz at most. Each ``rx_clkN`` is the
-forwarded clock of its lane from the sampler die, and ``hclk`` is the
-fabric clock. In scan shift every clock runs at 100 MHz.
+at the SE corner and may run at 900 MHz at most and 833 MHz at least
+(see `Lowest core clock`_). Each ``rx_clkN`` is the forwarded clock of
+its lane from the sampler die, and ``hclk`` is the fabric clock. In scan
+shift every clock runs at 100 MHz.
 
 The table gives the insertion delay from each clock pin to the clock pins
 of the registers and SRAMs, with an ideal edge at the pin and no OCV
@@ -103,6 +104,75 @@ pin. In run base the registers at the TIE ports lay within 8 ps of the
 mean, and sign-off's BUFx4 on every pin put the mean arrival about 23 ps
 (SS) and 8 ps (FF) later than the table; neither was measured again on
 run close3 or run release.
+
+Lowest core clock
+~~~~~~~~~~~~~~~~~
+
+Several promises hold only while the core is fast enough against the
+lanes and ``hclk``. The table gives each one with its condition, for
+lanes at 600 MHz (period ``T`` = 1.666 ns), ``hclk`` at 250 MHz (``Th``
+= 4 ns) and a core period ``Tc``. The highest of the bounds is the
+lowest ``core_clk`` at which all of them hold, now 833 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Promise
+     - Condition
+     - Lowest ``core_clk``
+   * - No edge refused at full lane load with ``tie_ready`` high
+     - Three edges a core cycle above the lanes' 2.4 G edges/s, with
+       margin for batches closed early at segment boundaries and for the
+       edge queue to drain after a restart
+     - 833 MHz (measured)
+   * - Lanes up to three windows apart at any phase
+     - ``d < 8 - 5 Tc / T`` for every ``d`` below 4, so ``Tc <= 0.8 T``
+     - 750 MHz
+   * - No late acknowledge taken for a new request after ``hresetn``
+     - ``22 Tc < 9 Th``
+     - 611 MHz
+   * - Profile of span ``sigma`` applied in span ``sigma + 2``
+     - 4,362 ``Tc`` within the shortest span, 2^23 ticks (13.7 us)
+     - 320 MHz
+   * - 4 to 20 wait states on every core access
+     - ``3 + ceil(3 Tc / Th) + ceil(10 Tc / Th) <= 20``, and
+       ``10 + ceil(10 Tc / Th) <= 20`` after ``hresetn``
+     - 250 MHz
+
+The first bound is measured. Three edges a cycle match 2.4 G edges/s at
+800 MHz, and what lies above that is the margin for the batches closed
+early and for the drain after a restart. With every lane sending an edge
+in every window (case ``workload``), 820 MHz refused edges and 833 and
+850 MHz did not. The second follows from the lane
+offset bound of the specification (section Merge and acceptance), where
+``d`` is the lead of a lane in rx cycles.
+
+The AHB bounds count cycles of the bridge. A core access holds
+``hreadyout`` low for one ``hclk`` cycle while the request is raised, up
+to 2 core cycles while the request passes the core's synchronizer,
+3 core cycles for a register or 8 for a record or profile read until the
+acknowledge rises, and then up to one ``hclk`` cycle to reach an edge
+and two more through the slave's synchronizer. A transfer that follows
+the previous one at once first waits for that acknowledge to fall,
+3 core cycles and the same ``hclk`` cycles. In the first 8 cycles after
+``hresetn`` rises the slave raises no request, so an access taken in the
+first cycle after it waits 7 cycles more. At 900 MHz the bounds give 7
+and 13 wait states, the most that simulation showed.
+
+The settling guards against a request that was in flight when
+``hresetn`` fell. The core may still serve it, and the slave must not
+take that late acknowledge for the answer to its next request. The core
+sees the request fall within 2 core cycles, and the slave allows 20 for
+any access to end with the acknowledge low (a register access takes 3,
+a record or profile read 8). The slave raises its next request no
+earlier than 10 ``hclk`` cycles after the first reset edge (2 cycles of
+reset and 8 of settling), and the old acknowledge must be low one cycle
+before that, hence ``22 Tc < 9 Th``.
+
+The estimator must finish within one span (its length in core cycles
+is in the specification, section SSC profile), so that the next span end
+finds it idle and its profile applies in the second span after the one
+it was measured in.
 
 Lane inputs
 -----------
