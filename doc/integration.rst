@@ -275,10 +275,16 @@ or held.
 A typical start-up, after the resets, is:
 
 1. Poll ``HSTATUS.CORE_READY`` until it reads 1.
-2. Write ``FREQ_INIT`` with the nominal data rate (UI per tick, for
-   example 0x0100_0000 for a UI of 256 ticks), ``SSC_CFG`` with the SSC
+2. Write ``FREQ_INIT`` with the data rate at the centre of the SSC
+   spread (UI per tick with 32 fraction bits), ``SSC_CFG`` with the SSC
    period (L = period / 128 ticks) and the gains if the defaults do not
-   suit.
+   suit. The reset values are this start-up for 4.8 Gb/s with a 0.5%
+   down-spread at 33 kHz, and the loop locks on such a signal at any SSC
+   phase from 30 to 33 kHz with 0.4 transitions a UI or more. For
+   example, a UI of 256 ticks at the top of the same spread needs
+   0x00FF_5C29. The loop locks only while the rate stays within about
+   0.4% of ``FREQ_INIT`` (specification, section Tracking loop), so the
+   top of the spread is not a usable value.
 3. Write ``CTRL.LANE_EN`` = 0xF. The first record to arrive restarts the
    loop, and the first profile applies two spans later.
 

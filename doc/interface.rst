@@ -254,9 +254,10 @@ cleared by any write.
    * - 0x0108
      - ``FREQ_INIT``
      - RW
-     - 0x0200_0000
+     - 0x01FE_B852
      - [31:0] loop frequency at a restart, UI per tick with 32 fraction
-       bits
+       bits. The reset value is the centre of a 0.5% down-spread from
+       4.8 Gb/s (a UI of 128 ticks at the top)
    * - 0x010C
      - ``KP``
      - RW

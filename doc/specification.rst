@@ -193,6 +193,28 @@ term is subtracted. The phase advance
 ``A`` uses the frequency that the batch read, eight batches old, so that
 the single-cycle update adds only finished products.
 
+**Pull-in.** The detectors of batch ``n`` extrapolate from ``S(n-8)``, so
+a frequency error shows in their raw TIE as the error times ``off(i)``,
+about eight batch lengths, before any correction of it lands. The loop
+pulls in from a restart only while that stays below about a quarter UI,
+and the gains barely move this limit because it comes from the delay.
+For example, at 0.4 transitions a UI, 128 ticks a UI and SLOTS = 3 a
+batch holds three edges over about 1,040 ticks, so eight batches cover
+8,300 ticks (65 UI), and the rate may differ from ``FREQ_INIT`` by no
+more than about 0.25 / 65 = 0.39%. In the reference model the loop
+locks at every SSC phase while the difference stays within 0.40%, and
+from 0.41% it slips without end at the worst phase. Sparser data and SLOTS = 4 give longer batches
+and a smaller range, 0.30% at 0.3 transitions a UI and 0.33% at
+SLOTS = 4.
+
+``FREQ_INIT`` is therefore set to the centre of the spread, not its top.
+A 0.5% down-spread then leaves the rate at most 0.25% from it, 0.15%
+inside the range at 0.4 transitions a UI, and the loop locks within 1 us
+of a restart at any SSC phase for an SSC of 30 to 33 kHz. Started from
+the top of the spread it never locks near the bottom. The reset
+value 0x01FE_B852 is the centre of a 0.5% down-spread whose top is
+4.8 Gb/s (128 ticks a UI), 2^32 x 0.9975 / 128 rounded.
+
 SSC profile
 ~~~~~~~~~~~
 

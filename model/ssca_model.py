@@ -40,10 +40,10 @@ def truncating_divide(numerator, denominator):
 
 @dataclass
 class Registers:
-    freq_init: int = 0x0200_0000
+    freq_init: int = 0x01FE_B852
     kp: int = 0x0300
-    ki: int = 0x0080
-    kr: int = 0x0040
+    ki: int = 0x0200
+    kr: int = 0x0100
     ssc_cfg: int = 0x0002_3800
     window_base: int = 0
     lane_enable: int = 0xF

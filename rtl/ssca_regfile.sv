@@ -276,7 +276,7 @@ module ssca_regfile (
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_en <= 4'b0;
-      freq_init <= 32'h0200_0000;
+      freq_init <= 32'h01FE_B852;
       kp <= 16'h0300;
       ki <= 16'h0200;
       kr <= 16'h0100;

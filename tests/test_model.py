@@ -1,5 +1,7 @@
 """Hand-computed checks of the reference model's formulas."""
 
+import math
+import random
 import sys
 import unittest
 from pathlib import Path
@@ -140,6 +142,33 @@ class Batches(unittest.TestCase):
         sizes = [len(batch.edges) for batch in result.batches]
         self.assertEqual(sizes, [4] * 8 + [1, 3])
         self.assertEqual([edge.segment for edge in result.batches[-1].edges], [1, 1, 1])
+
+
+class Lock(unittest.TestCase):
+    # 4.8 Gb/s at the top of a 0.5% down-spread, 0.4 transitions a UI, at most one
+    # edge a lane and window, uniform jitter of 2 ticks. Every register at reset.
+    def run_at(self, rate, windows=6000):
+        generator = random.Random(5)
+        lines = {}
+        time = generator.uniform(0, 128)
+        ui = 128 / rate
+        while time < windows * 1024:
+            if generator.random() < 0.4:
+                edge = round(time + generator.uniform(-2, 2))
+                window = edge // 1024
+                records = lines.setdefault(window, [model.idle_record(window)] * 4)
+                free = [lane for lane in range(4) if not records[lane] >> 23]
+                if free:
+                    records[generator.choice(free)] = model.make_record(1, 0, window, edge % 1024)
+            time += ui
+        result = model.run(model.Registers(), lines, windows)
+        settled = [edge.raw / 2 ** 32 for edge in result.edges if edge.time >> 10 >= windows - 2400]
+        return math.sqrt(sum(value * value for value in settled) / len(settled))
+
+    def test_locks_across_the_spread(self):
+        for rate in (1.0, 0.9975, 0.995):
+            with self.subTest(rate=rate):
+                self.assertLess(self.run_at(rate), 0.02)
 
 
 if __name__ == "__main__":
