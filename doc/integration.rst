@@ -286,7 +286,9 @@ A typical start-up, after the resets, is:
    0.4% of ``FREQ_INIT`` (specification, section Tracking loop), so the
    top of the spread is not a usable value.
 3. Write ``CTRL.LANE_EN`` = 0xF. The first record to arrive restarts the
-   loop, and the first profile applies two spans later.
+   loop. The profile is measured from the second span on, so the first
+   one applies three spans later (about 91 us with the reset
+   ``SSC_CFG``).
 
 Scan
 ----

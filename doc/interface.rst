@@ -367,6 +367,36 @@ counter at 0. Record and profile entries that hold no data read 0.
 A legal ``SSC_CFG`` has L at least 8,192 and L x 2^k from 65,536 to
 2^24 inclusive, with k at most 6.
 
+A restart, the first join included, drops the applied profile and stops
+the estimator, so ``PROFILE_APPLIED`` and ``ESTIMATOR_BUSY`` read 0 and
+``APPLIED_BANK`` keeps its value. The span of the restart (span 0 in the
+specification, section SSC profile) is not used for a profile. The table
+gives what follows at each span end after the restart, when the
+estimator finishes within a span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span end
+     - ``ESTIMATOR_BUSY``
+     - ``PROFILE_APPLIED``, ``APPLIED_BANK``
+     - ``PROFILES``
+   * - 1
+     - stays 0
+     - 0, kept
+     - no count
+   * - 2
+     - 1 until the profile of span 1 is ready
+     - 0, kept
+     - no count
+   * - 3 and later
+     - 1 until the next profile is ready
+     - 1, the other bank at each span end
+     - counts one at each span end
+
+``PROFILE_SKIPS`` counts a span end at which the estimator is still
+busy, which can happen from span end 3 on.
+
 Records
 ~~~~~~~
 

@@ -251,6 +251,19 @@ In steady running the profile measured over span ``sigma`` therefore
 applies through span ``sigma + 2``. The estimator empties its pair when
 it finishes.
 
+The first span end after a restart is the exception. Span 0 holds the
+loop's pull-in, which a fit would put into the segments near segment 0
+and, through node 0, segment 127. At the first batch of span 1 the
+accumulating pair is therefore emptied and goes on accumulating from
+this batch, and neither step above is taken. The estimator stays idle,
+so the first profile is measured over span 1, the estimator starts on it
+at span 2 and it applies from span 3. ``PROFILES`` first counts at span
+3, and ``PROFILE_SKIPS`` can count no earlier than that. ``APPLIED_BANK``
+keeps its value until span 3, when it changes to the other bank. With
+the reset ``SSC_CFG`` a span is one SSC period (30.3 us), so the first
+profile applies about 91 us after a restart, long after the loop has
+locked (within 1 us, section Tracking loop).
+
 **Estimator.** For each segment ``s`` with ``c`` the sum of both banks'
 counts and ``x`` the sum of their sums:
 
@@ -408,10 +421,10 @@ models are in ``sim/``. The platform gives only typical timing views
 (0.218 ns clock to output), so timing derates them by 10% and every
 figure that rests on them is an estimate.
 
-Accumulator entries carry valid bits in flip-flops. A restart, or the
-estimator finishing with a pair, clears them in one cycle, and a cleared
-entry reads as zero, so random contents at power-up never reach a
-profile.
+Accumulator entries carry valid bits in flip-flops. A restart, the first
+span end after it, or the estimator finishing with a pair, clears them
+in one cycle, and a cleared entry reads as zero, so random contents at
+power-up never reach a profile.
 
 Clocks, resets and crossings
 ----------------------------

@@ -82,10 +82,10 @@ def build_workload(rng, slots):
                                 lane_enable=0xF, **GAINS)
     case = Case("workload", 1666, registers, first_window=1000)
 
-    # Two spans and one period, so that the first profile applies in the last period
+    # Three spans and one period, so that the first profile applies in the last period
     period_windows = model.SEGMENTS * seg_len // 1024
     polarity = 0
-    for window in range(9 * period_windows):
+    for window in range(13 * period_windows):
         for lane in range(model.LANES):
             phase = ((window * 1024 + lane * 256) / (period_windows * 1024)) % 1.0
             wander = round(30 - 120 * abs(phase - 0.5))
@@ -124,22 +124,23 @@ def build_ssc(rng, slots):
     period = model.SEGMENTS * seg_len // 1024
 
     # Edges in every other window keep one batch in two cycles, so a split at a
-    # segment boundary never builds a backlog at this rx period.
-    busy = list(range(0, span)) + list(range(span, span + period)) \
-        + list(range(2 * span, 3 * span)) + list(range(3 * span, 3 * span + period // 2))
+    # segment boundary never builds a backlog at this rx period. Span 0 only
+    # empties its pair, so one period of it is enough.
+    busy = list(range(0, period)) + list(range(span, 2 * span)) + list(range(2 * span, 2 * span + period)) \
+        + list(range(3 * span, 4 * span)) + list(range(4 * span, 4 * span + period // 2))
     for window in busy[::2]:
         phase = (window / period) % 1.0
         wander = round(40 - 160 * abs(phase - 0.5))
         case.add(window, 0, 300 + wander + rng.randint(-3, 3), 1)
         case.add(window, 2, 812 + wander + rng.randint(-3, 3), 0)
 
-    # A CTRL.RESTART in a quiet stretch of span 3, while the profile of span 1 applies and the
-    # estimator works on span 2. Traffic resumes at an odd window, off the old segment grid, and
-    # runs over two more span ends, so that both banks hold profiles measured after the restart.
-    quiet_start = 3 * span + period // 2
+    # A CTRL.RESTART in a quiet stretch of span 4, while the profile of span 2 applies and the
+    # estimator works on span 3. Traffic resumes at an odd window, off the old segment grid, and
+    # runs over three more span ends, so that both banks hold profiles measured after the restart.
+    quiet_start = 4 * span + period // 2
     resume = quiet_start + 323
     case.restart_at(quiet_start + 96)
-    for window in range(resume, resume + 2 * span + period // 2, 2):
+    for window in range(resume, resume + 3 * span + period // 2, 2):
         phase = (window / period) % 1.0
         wander = round(40 - 160 * abs(phase - 0.5))
         case.add(window, 0, 300 + wander + rng.randint(-3, 3), 1)

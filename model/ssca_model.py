@@ -220,6 +220,7 @@ class Model:
 
         self.pairs = [Accumulator(), Accumulator()]
         self.accumulating = 0
+        self.acquiring = True
         self.estimating = None
         self.applied = None
         self.applied_bank = 0
@@ -331,6 +332,7 @@ class Model:
         self.span = 0
         self.pairs = [Accumulator(), Accumulator()]
         self.accumulating = 0
+        self.acquiring = True
         self.estimating = None
         self.applied = None
 
@@ -350,6 +352,14 @@ class Model:
         # estimator a whole span: every span end must come within the span's first segment.
         if first.segment_number % (SEGMENTS << self.span_exp):
             raise ValueError(f"batch {index} starts span {first.span} after its first segment")
+
+        # The span of a restart holds the loop's pull-in, so it is dropped and the
+        # estimator waits for the next one.
+        if self.acquiring:
+            self.acquiring = False
+            self.pairs[self.accumulating] = Accumulator()
+            self.span = first.span
+            return
 
         if self.estimating is not None:
             self.applied_bank ^= 1

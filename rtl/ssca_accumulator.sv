@@ -4,7 +4,7 @@
 // in the bank of each slot group that carries an edge, by a read-modify-write
 // over four cycles (read, wait, add, write). Results still on their way to
 // the macro are forwarded to later reads of the same entry. Entry valid bits
-// live in flops, so a restart or the estimator's clear takes one cycle and an
+// live in flops, so a batch's clear or the estimator's takes one cycle and an
 // invalid entry reads as zero whatever the macro holds.
 `default_nettype none
 
@@ -15,7 +15,7 @@ module ssca_accumulator #(
   input  logic                   rst,
 
   input  logic                   batch_valid,
-  input  logic                   batch_restart,
+  input  logic                   batch_clear,
   input  logic                   batch_pair,
   input  logic [6:0]             batch_seg,
   input  logic [2:0]             batch_count,
@@ -50,9 +50,10 @@ module ssca_accumulator #(
   logic                           kill;
   logic [2*GROUP_SLOTS-1:0][31:0] raw;
 
-  // A restart batch empties both pairs, so it also cancels the writes of
-  // older batches still in the pipeline.
-  assign kill = batch_valid && batch_restart;
+  // A clearing batch (a restart, or the first span end after one) empties
+  // both pairs, so it also cancels the writes of older batches still in the
+  // pipeline.
+  assign kill = batch_valid && batch_clear;
   assign raw = (2 * GROUP_SLOTS * 32)'(batch_raw);
 
   // Per-group pipeline

@@ -2,10 +2,12 @@
 //
 // Raw TIE is summed per segment into the accumulating pair of banks, and at a
 // span end the estimator turns the finished pair into a profile in the idle
-// coefficient bank. The bank swap and the estimator start are both decided at
-// a batch's header, so an estimator that finishes before the batch's data
-// arrives cannot change what that batch sees. The correction subtracts the
-// applied profile from every slot's raw TIE.
+// coefficient bank. The span in which the loop restarted holds its pull-in, so
+// its pair is emptied at the first span end instead and the first profile
+// comes from the span after. The bank swap and the estimator start are both
+// decided at a batch's header, so an estimator that finishes before the
+// batch's data arrives cannot change what that batch sees. The correction
+// subtracts the applied profile from every slot's raw TIE.
 `default_nettype none
 
 module ssca_ssc #(
@@ -51,6 +53,8 @@ module ssca_ssc #(
   // Span control
   logic header_restart;
   logic header_span;
+  logic acquiring;
+  logic discard;
   logic swap;
   logic estimate_start;
   logic estimate_finish;
@@ -64,8 +68,9 @@ module ssca_ssc #(
 
   assign header_restart = hd_valid && hd_restart;
   assign header_span = hd_valid && hd_span_start && !hd_restart;
+  assign discard = header_span && acquiring;
   assign swap = header_span && profile_ready;
-  assign estimate_start = header_span && !estimator_busy;
+  assign estimate_start = header_span && !acquiring && !estimator_busy;
 
   assign batch_applied = !header_restart && (profile_applied || swap);
   assign batch_bank = applied_bank ^ swap;
@@ -74,6 +79,7 @@ module ssca_ssc #(
   always_ff @(posedge clk) begin
     if (rst) begin
       accumulating_pair <= 1'b0;
+      acquiring <= 1'b0;
       profile_applied <= 1'b0;
       applied_bank <= 1'b0;
       profile_ready <= 1'b0;
@@ -92,6 +98,12 @@ module ssca_ssc #(
       end
 
       if (header_restart) begin
+        acquiring <= 1'b1;
+      end else if (header_span) begin
+        acquiring <= 1'b0;
+      end
+
+      if (header_restart) begin
         profile_ready <= 1'b0;
         bank_valid <= '0;
       end else if (estimate_start) begin
@@ -107,9 +119,11 @@ module ssca_ssc #(
 
   // Header to data delay
   logic [3:0] pair_delay;
+  logic [3:0] discard_delay;
 
   always_ff @(posedge clk) begin
     pair_delay <= {pair_delay[2:0], batch_pair};
+    discard_delay <= {discard_delay[2:0], discard};
   end
 
   // Accumulators
@@ -125,7 +139,7 @@ module ssca_ssc #(
     .clk              (clk),
     .rst              (rst),
     .batch_valid      (bd_valid),
-    .batch_restart    (bd_restart),
+    .batch_clear      (bd_restart || discard_delay[3]),
     .batch_pair       (pair_delay[3]),
     .batch_seg        (bd_seg),
     .batch_count      (bd_count),

@@ -904,8 +904,8 @@ module ssca_tb;
 
     case_start("ssc");
 
-    // CTRL.RESTART in span 3 while the profile of span 1 applies and the estimator works on
-    // span 2. The restart batch stops the estimator and drops the profile, and the bank is kept.
+    // CTRL.RESTART in span 4 while the profile of span 2 applies and the estimator works on
+    // span 3. The restart batch stops the estimator and drops the profile, and the bank is kept.
     if (meta[9] != 1) begin
       fail("the ssc case has no CTRL.RESTART write");
       finish_run();
@@ -922,10 +922,10 @@ module ssca_tb;
     expect_register(RESTARTS, 32'h2);
     expect_register(PROFILES, 32'h2);
 
-    // The first span end from the restart starts the estimator, and no profile applies until the next
-    wait_line(resume_line + SPAN_WINDOWS + 32);
-    expect_register(STATUS, 32'h0000_0605);
+    // The second span end from the restart starts the estimator, and no profile applies until the third
     wait_line(resume_line + 2 * SPAN_WINDOWS + 32);
+    expect_register(STATUS, 32'h0000_0605);
+    wait_line(resume_line + 3 * SPAN_WINDOWS + 32);
     expect_register(STATUS, 32'h0000_0D05, 32'h0000_0DFF);
     expect_register(PROFILES, 32'h3);
 
@@ -960,7 +960,9 @@ module ssca_tb;
     wait_lines(64);
     settle_all(1);
     traffic(1);
-    first_window_line = line[0] + 1;
+
+    // The span of the first join is not used for a profile, so spans count from its end
+    first_window_line = line[0] + 1 + SPAN_WINDOWS;
 
     // The first span end starts the estimator, and we time it
     wait_line(first_window_line + SPAN_WINDOWS);

@@ -144,6 +144,37 @@ class Batches(unittest.TestCase):
         self.assertEqual([edge.segment for edge in result.batches[-1].edges], [1, 1, 1])
 
 
+class ProfileTiming(unittest.TestCase):
+    # One edge a segment at the shortest legal span (64 windows a segment, 8,192 a span)
+    registers = model.Registers(freq_init=1 << 24, ssc_cfg=65536)
+
+    def lines(self, spans):
+        return {window: [model.make_record(1, 0, window, 512)] + [model.idle_record(window)] * 3
+                for window in range(0, spans * 8192, 64)}
+
+    def test_span_of_the_restart_is_dropped(self):
+        result = model.run(self.registers, self.lines(4), 4 * 8192)
+        self.assertEqual([event.measured_span for event in result.profile_events], [1, 2])
+        self.assertEqual(result.batches[result.profile_events[0].applied_batch].edges[0].span, 3)
+        self.assertEqual(result.counters.profiles, 1)
+        self.assertEqual(result.counters.profile_skips, 0)
+        self.assertTrue(all(edge.correction == 0 for edge in result.edges if edge.span < 3))
+
+    def test_restart_drops_its_span_again(self):
+        block = model.Model(self.registers)
+        lines = self.lines(6)
+        for window in range(6 * 8192):
+            if window == 3 * 8192 + 32:
+                block.finish()
+                block.restart_requested = True
+            block.window(lines.get(window, [model.idle_record(window)] * 4))
+        block.finish()
+        self.assertEqual(block.counters.restarts, 2)
+        self.assertEqual(block.counters.profiles, 1)
+        self.assertEqual(block.profile_events[-1].measured_span, 1)
+        self.assertIsNone(block.profile_events[-1].applied_batch)
+
+
 class Lock(unittest.TestCase):
     # 4.8 Gb/s at the top of a 0.5% down-spread, 0.4 transitions a UI, at most one
     # edge a lane and window, uniform jitter of 2 ticks. Every register at reset.
