@@ -39,9 +39,9 @@ UI_256 = 1 << 24
 SEGMENT_WORDS_ALL = [(bank, segment) for bank in (0, 1) for segment in range(model.SEGMENTS)]
 SEGMENT_WORDS_FEW = [(bank, segment) for bank in (0, 1) for segment in (0, 1, 63, 64, 126, 127)]
 
-# Recommended loop gains and the interface's reset values
+# Loop gains at their reset values, and a slower set
 GAINS = dict(kp=0x0300, ki=0x0200, kr=0x0100)
-RESET_GAINS = dict(kp=0x0300, ki=0x0080, kr=0x0040)
+SLOW_GAINS = dict(kp=0x0300, ki=0x0080, kr=0x0040)
 
 
 def ssc_cfg(seg_len, span_exp):
@@ -158,7 +158,7 @@ def build_ssc(rng, slots):
 
 def build_sparse_burst(rng, slots):
     registers = model.Registers(freq_init=1 << 26, ssc_cfg=ssc_cfg(8192, 3), window_base=0x155,
-                                lane_enable=0xF, **RESET_GAINS)
+                                lane_enable=0xF, **SLOW_GAINS)
     case = Case("sparse_burst", 1666, registers, first_window=3000)
 
     window = 0
@@ -233,7 +233,7 @@ def build_gap(rng, slots):
 
 def build_sparse_slow(rng, slots):
     registers = model.Registers(freq_init=UI_256, ssc_cfg=ssc_cfg(1 << 24, 0), window_base=0x3000,
-                                lane_enable=0xF, **RESET_GAINS)
+                                lane_enable=0xF, **SLOW_GAINS)
     case = Case("sparse_slow", 1666, registers, first_window=100)
 
     # About 10 us between edges
