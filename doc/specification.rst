@@ -203,9 +203,9 @@ batch holds three edges over about 1,040 ticks, so eight batches cover
 8,300 ticks (65 UI), and the rate may differ from ``FREQ_INIT`` by no
 more than about 0.25 / 65 = 0.39%. In the reference model the loop
 locks at every SSC phase while the difference stays within 0.40%, and
-from 0.41% it slips without end at the worst phase. Sparser data and SLOTS = 4 give longer batches
-and a smaller range, 0.30% at 0.3 transitions a UI and 0.33% at
-SLOTS = 4.
+from 0.41% it slips without end at the worst phase. The range is smaller
+with sparser data and at SLOTS = 4, 0.30% at 0.3 transitions a UI and
+0.33% at SLOTS = 4.
 
 ``FREQ_INIT`` is therefore set to the centre of the spread, not its top.
 A 0.5% down-spread then leaves the rate at most 0.25% from it, 0.15%
