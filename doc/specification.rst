@@ -194,6 +194,28 @@ term is subtracted. The phase advance
 ``A`` uses the frequency that the batch read, eight batches old, so that
 the single-cycle update adds only finished products.
 
+**Pull-in.** The detectors of batch ``n`` extrapolate from ``S(n-8)``, so
+a frequency error shows in their raw TIE as the error times ``off(i)``,
+about eight batch lengths, before any correction of it lands. The loop
+pulls in from a restart only while that stays below about a quarter UI,
+and the gains barely move this limit because it comes from the delay.
+For example, at 0.4 transitions a UI, 128 ticks a UI and SLOTS = 3 a
+batch holds three edges over about 1,040 ticks, so eight batches cover
+8,300 ticks (65 UI), and the rate may differ from ``FREQ_INIT`` by no
+more than about 0.25 / 65 = 0.39%. In the reference model the loop
+locks at every SSC phase while the difference stays within 0.40%, and
+from 0.41% it slips without end at the worst phase. The range is smaller
+with sparser data and at SLOTS = 4, 0.30% at 0.3 transitions a UI and
+0.33% at SLOTS = 4.
+
+``FREQ_INIT`` is therefore set to the centre of the spread, not its top.
+A 0.5% down-spread then leaves the rate at most 0.25% from it, 0.15%
+inside the range at 0.4 transitions a UI, and the loop locks within 1 us
+of a restart at any SSC phase for an SSC of 30 to 33 kHz. Started from
+the top of the spread it never locks near the bottom. The reset
+value 0x01FE_B852 is the centre of a 0.5% down-spread whose top is
+4.8 Gb/s (128 ticks a UI), 2^32 x 0.9975 / 128 rounded.
+
 SSC profile
 ~~~~~~~~~~~
 
@@ -236,6 +258,19 @@ profile after a restart, when it also divides for ``floor(2^40 / L)``.
 The count depends neither on ``L`` nor on the traffic. At 900 MHz that
 is 4.8 us, well inside the shortest span (2^23 ticks, 13.7 us), so a
 span end finds the estimator busy only after a stall of the batches.
+
+The first span end after a restart is the exception. Span 0 holds the
+loop's pull-in, which a fit would put into the segments near segment 0
+and, through node 0, segment 127. At the first batch of span 1 the
+accumulating pair is therefore emptied and goes on accumulating from
+this batch, and neither step above is taken. The estimator stays idle,
+so the first profile is measured over span 1, the estimator starts on it
+at span 2 and it applies from span 3. ``PROFILES`` first counts at span
+3, and ``PROFILE_SKIPS`` can count no earlier than that. ``APPLIED_BANK``
+keeps its value until span 3, when it changes to the other bank. With
+the reset ``SSC_CFG`` a span is one SSC period (30.3 us), so the first
+profile applies about 91 us after a restart, long after the loop has
+locked (within 1 us, section Tracking loop).
 
 **Estimator.** For each segment ``s`` with ``c`` the sum of both banks'
 counts and ``x`` the sum of their sums:
@@ -394,10 +429,10 @@ models are in ``sim/``. The platform gives only typical timing views
 (0.218 ns clock to output), so timing derates them by 10% and every
 figure that rests on them is an estimate.
 
-Accumulator entries carry valid bits in flip-flops. A restart, or the
-estimator finishing with a pair, clears them in one cycle, and a cleared
-entry reads as zero, so random contents at power-up never reach a
-profile.
+Accumulator entries carry valid bits in flip-flops. A restart, the first
+span end after it, or the estimator finishing with a pair, clears them
+in one cycle, and a cleared entry reads as zero, so random contents at
+power-up never reach a profile.
 
 Clocks, resets and crossings
 ----------------------------

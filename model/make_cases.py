@@ -39,9 +39,9 @@ UI_256 = 1 << 24
 SEGMENT_WORDS_ALL = [(bank, segment) for bank in (0, 1) for segment in range(model.SEGMENTS)]
 SEGMENT_WORDS_FEW = [(bank, segment) for bank in (0, 1) for segment in (0, 1, 63, 64, 126, 127)]
 
-# Recommended loop gains and the interface's reset values
+# Loop gains at their reset values, and a slower set
 GAINS = dict(kp=0x0300, ki=0x0200, kr=0x0100)
-RESET_GAINS = dict(kp=0x0300, ki=0x0080, kr=0x0040)
+SLOW_GAINS = dict(kp=0x0300, ki=0x0080, kr=0x0040)
 
 
 def ssc_cfg(seg_len, span_exp):
@@ -82,10 +82,10 @@ def build_workload(rng, slots):
                                 lane_enable=0xF, **GAINS)
     case = Case("workload", 1666, registers, first_window=1000)
 
-    # Two spans and one period, so that the first profile applies in the last period
+    # Three spans and one period, so that the first profile applies in the last period
     period_windows = model.SEGMENTS * seg_len // 1024
     polarity = 0
-    for window in range(9 * period_windows):
+    for window in range(13 * period_windows):
         for lane in range(model.LANES):
             phase = ((window * 1024 + lane * 256) / (period_windows * 1024)) % 1.0
             wander = round(30 - 120 * abs(phase - 0.5))
@@ -124,22 +124,23 @@ def build_ssc(rng, slots):
     period = model.SEGMENTS * seg_len // 1024
 
     # Edges in every other window keep one batch in two cycles, so a split at a
-    # segment boundary never builds a backlog at this rx period.
-    busy = list(range(0, span)) + list(range(span, span + period)) \
-        + list(range(2 * span, 3 * span)) + list(range(3 * span, 3 * span + period // 2))
+    # segment boundary never builds a backlog at this rx period. Span 0 only
+    # empties its pair, so one period of it is enough.
+    busy = list(range(0, period)) + list(range(span, 2 * span)) + list(range(2 * span, 2 * span + period)) \
+        + list(range(3 * span, 4 * span)) + list(range(4 * span, 4 * span + period // 2))
     for window in busy[::2]:
         phase = (window / period) % 1.0
         wander = round(40 - 160 * abs(phase - 0.5))
         case.add(window, 0, 300 + wander + rng.randint(-3, 3), 1)
         case.add(window, 2, 812 + wander + rng.randint(-3, 3), 0)
 
-    # A CTRL.RESTART in a quiet stretch of span 3, while the profile of span 1 applies and the
-    # estimator works on span 2. Traffic resumes at an odd window, off the old segment grid, and
-    # runs over two more span ends, so that both banks hold profiles measured after the restart.
-    quiet_start = 3 * span + period // 2
+    # A CTRL.RESTART in a quiet stretch of span 4, while the profile of span 2 applies and the
+    # estimator works on span 3. Traffic resumes at an odd window, off the old segment grid, and
+    # runs over three more span ends, so that both banks hold profiles measured after the restart.
+    quiet_start = 4 * span + period // 2
     resume = quiet_start + 323
     case.restart_at(quiet_start + 96)
-    for window in range(resume, resume + 2 * span + period // 2, 2):
+    for window in range(resume, resume + 3 * span + period // 2, 2):
         phase = (window / period) % 1.0
         wander = round(40 - 160 * abs(phase - 0.5))
         case.add(window, 0, 300 + wander + rng.randint(-3, 3), 1)
@@ -157,7 +158,7 @@ def build_ssc(rng, slots):
 
 def build_sparse_burst(rng, slots):
     registers = model.Registers(freq_init=1 << 26, ssc_cfg=ssc_cfg(8192, 3), window_base=0x155,
-                                lane_enable=0xF, **RESET_GAINS)
+                                lane_enable=0xF, **SLOW_GAINS)
     case = Case("sparse_burst", 1666, registers, first_window=3000)
 
     window = 0
@@ -232,7 +233,7 @@ def build_gap(rng, slots):
 
 def build_sparse_slow(rng, slots):
     registers = model.Registers(freq_init=UI_256, ssc_cfg=ssc_cfg(1 << 24, 0), window_base=0x3000,
-                                lane_enable=0xF, **RESET_GAINS)
+                                lane_enable=0xF, **SLOW_GAINS)
     case = Case("sparse_slow", 1666, registers, first_window=100)
 
     # About 10 us between edges

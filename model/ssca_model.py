@@ -40,10 +40,10 @@ def truncating_divide(numerator, denominator):
 
 @dataclass
 class Registers:
-    freq_init: int = 0x0200_0000
+    freq_init: int = 0x01FE_B852
     kp: int = 0x0300
-    ki: int = 0x0080
-    kr: int = 0x0040
+    ki: int = 0x0200
+    kr: int = 0x0100
     ssc_cfg: int = 0x0002_3800
     window_base: int = 0
     lane_enable: int = 0xF
@@ -220,6 +220,7 @@ class Model:
 
         self.pairs = [Accumulator(), Accumulator()]
         self.accumulating = 0
+        self.acquiring = True
         self.estimating = None
         self.applied = None
         self.applied_bank = 0
@@ -331,6 +332,7 @@ class Model:
         self.span = 0
         self.pairs = [Accumulator(), Accumulator()]
         self.accumulating = 0
+        self.acquiring = True
         self.estimating = None
         self.applied = None
 
@@ -350,6 +352,14 @@ class Model:
         # estimator a whole span: every span end must come within the span's first segment.
         if first.segment_number % (SEGMENTS << self.span_exp):
             raise ValueError(f"batch {index} starts span {first.span} after its first segment")
+
+        # The span of a restart holds the loop's pull-in, so it is dropped and the
+        # estimator waits for the next one.
+        if self.acquiring:
+            self.acquiring = False
+            self.pairs[self.accumulating] = Accumulator()
+            self.span = first.span
+            return
 
         if self.estimating is not None:
             self.applied_bank ^= 1
