@@ -107,6 +107,7 @@ module ssca_edge_queue
   logic [WINDOW_BITS-1:0]  window_gap;
   logic [1:0]              window_step;
   logic                    mark_pending;
+  logic                    joined_before;
 
   function automatic logic [HEAD-1:0] turn(input logic [HEAD-1:0] ring, input logic [5:0] amount);
     turn = ring;
@@ -240,15 +241,21 @@ module ssca_edge_queue
   end
 
   // Window progress and restart marks
+  // The merge pushes a window two cycles after it emits it, and joined_any can
+  // fall in the cycle between, so joined stays high one cycle longer. The last
+  // window emitted while a lane was joined is then in the store, and counted by
+  // head_more, before the repack can close a batch for want of a lane.
   always_ff @(posedge clk) begin
     if (rst) begin
       last_window <= '0;
       front_window <= '0;
       since_push <= '0;
       mark_pending <= 1'b1;
+      joined_before <= 1'b0;
       joined <= 1'b0;
     end else begin
-      joined <= joined_any;
+      joined_before <= joined_any;
+      joined <= joined_any || joined_before;
       if (mw_valid) begin
         since_push <= mw_push ? 2'd0 : window_step;
         front_window <= mw_window;
