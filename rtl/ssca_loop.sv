@@ -1,11 +1,13 @@
 // Batch issue, restart control and the loop state history
 //
 // A formed batch is issued into P0 when the output queue credits cover it. A
-// restart batch also waits until no earlier batch is left in P0 to F2, then
-// loads the restart state into every history entry. Batch n reads the
-// frequency of history entry n mod 8 in P0 and the phase in P2. Its own
-// update is written there in the cycle after F3, and a batch that reads the
-// entry in that same cycle takes the frequency straight from the loop filter.
+// restart batch is issued like any other and loads the restart state into
+// every history entry, while the batches still ahead of it finish with their
+// own results but lose their loop update, which no later batch may read. Batch
+// n reads the frequency of history entry n mod 8 in P0 and the phase in P2.
+// Its own update is written there in the cycle after F3, and a batch that
+// reads the entry in that same cycle takes the frequency straight from the
+// loop filter.
 `default_nettype none
 
 module ssca_loop
@@ -56,6 +58,7 @@ module ssca_loop
   output logic [31:0]                     pd_phase,
 
   output logic                            bd_valid,
+  output logic                            bd_update,
   output logic [2:0]                      bd_count,
   output logic [SLOTS-1:0]                bd_mask,
   output logic [SLOTS-1:0][23:0]          bd_place,
@@ -86,6 +89,10 @@ module ssca_loop
 
   // Valid of P0 to F2, one bit a stage
   logic [6:0]                      stage_valid;
+
+  // Batches in P1 to F3 whose loop update still counts
+  logic [7:1]                      stage_update;
+  logic                            history_load;
   logic [6:0]                      credit;
   logic                            arm_pending;
   logic [2:0]                      issue_index;
@@ -117,14 +124,12 @@ module ssca_loop
   logic [3:0][31:0]                p2_advance_byte;
   logic [TIME_BITS-1:0]            p3_advance;
 
-  logic                            hold;
   logic [6:0]                      credit_next;
   logic [23:0]                     p0_tlast;
   logic [SLOTS-1:0][TIME_BITS-1:0] p0_offset;
 
   // Issue
-  assign hold = fr_restart && |stage_valid[6:0];
-  assign fr_take = fr_valid && !hold && credit >= 7'(fr_count);
+  assign fr_take = fr_valid && credit >= 7'(fr_count);
   assign credit_next = credit - (fr_take ? 7'(fr_count) : 7'd0) + 7'(oq_credit);
 
   always_comb begin
@@ -137,6 +142,7 @@ module ssca_loop
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
+      stage_update <= '0;
       credit <= 7'(OUT_QUEUE_DEPTH);
       arm_pending <= 1'b0;
       issue_index <= '0;
@@ -145,6 +151,7 @@ module ssca_loop
       ssc_seg_len <= 25'd8192;
     end else begin
       stage_valid <= {stage_valid[5:0], fr_take};
+      stage_update <= {stage_update[6:1], stage_valid[0]} & {7{!(fr_take && fr_restart)}};
       credit <= credit_next;
       arm_pending <= fr_take ? arm_req : (arm_pending || arm_req);
       restart_inc <= fr_take && fr_restart;
@@ -196,12 +203,19 @@ module ssca_loop
     end
   end
 
-  assign load_state = stage_valid[0] && p0_info.restart;
-  assign load_freq = cfg_freq_init;
+  // Restart loads
+  // The history takes the frequency in P0 and the phase in P1, after the batch
+  // ahead has read its phase in P2. The loop filter takes the restart state in
+  // F0, after the last batch that entered it before the restart has passed F3.
+  // Every entry holds the restart frequency until the first new update, so
+  // entry 0 gives the filter its value.
+  assign history_load = stage_valid[0] && p0_info.restart;
+  assign load_state = bd_valid && bd_restart;
+  assign load_freq = history_freq[0];
 
   // The phase detectors register this read themselves
   always_comb begin
-    if (load_state) begin
+    if (history_load) begin
       pd_freq = cfg_freq_init;
     end else if (history_write[p0_info.index]) begin
       pd_freq = state_freq_high;
@@ -225,22 +239,21 @@ module ssca_loop
     if (rst) begin
       history_write <= '0;
     end else begin
-      history_write <= upd_valid ? 8'(1) << upd_index : 8'd0;
+      history_write <= (upd_valid && stage_update[7]) ? 8'(1) << upd_index : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_state) begin
-      for (int e = 0; e < 8; e++) begin
-        history_phase[e] <= '0;
+    for (int e = 0; e < 8; e++) begin
+      if (history_load) begin
         history_freq[e] <= cfg_freq_init;
+      end else if (history_write[e]) begin
+        history_freq[e] <= state_freq_high;
       end
-    end else begin
-      for (int e = 0; e < 8; e++) begin
-        if (history_write[e]) begin
-          history_phase[e] <= state_phase_low;
-          history_freq[e] <= state_freq_high;
-        end
+      if (stage_valid[1] && p1_info.restart) begin
+        history_phase[e] <= '0;
+      end else if (history_write[e]) begin
+        history_phase[e] <= state_phase_low;
       end
     end
   end
@@ -271,6 +284,7 @@ module ssca_loop
   end
 
   assign bd_valid = stage_valid[4];
+  assign bd_update = stage_update[4];
 
   // Checks
   for (genvar i = 0; i < SLOTS; i++) begin : g_offset_check
@@ -282,7 +296,7 @@ module ssca_loop
   assert property (@(posedge clk) disable iff (rst) !fr_take || 7'(fr_count) <= credit);
   assert property (@(posedge clk) disable iff (rst) !fr_take || fr_count != 3'd0);
   assert property (@(posedge clk) disable iff (rst) credit <= 7'(OUT_QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !(fr_take && fr_restart) || stage_valid == '0);
+  assert property (@(posedge clk) disable iff (rst) !stage_update[4] || stage_valid[4]);
   assert property (@(posedge clk) disable iff (rst) !(load_state && upd_valid));
 
 endmodule

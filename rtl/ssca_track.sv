@@ -109,6 +109,7 @@ module ssca_track
   logic [31:0]                     pd_phase;
 
   // Loop filter
+  logic                            bd_update;
   logic [SLOTS-1:0]                bd_mask;
   logic [TIME_BITS-1:0]            bd_advance;
   logic [2:0]                      bd_index;
@@ -236,6 +237,7 @@ module ssca_track
     .pd_offset     (pd_offset),
     .pd_phase      (pd_phase),
     .bd_valid      (bd_valid),
+    .bd_update     (bd_update),
     .bd_count      (bd_count),
     .bd_mask       (bd_mask),
     .bd_place      (bd_place),
@@ -266,7 +268,7 @@ module ssca_track
   ssca_loop_filter #(.SLOTS(SLOTS)) loop_filter (
     .clk        (clk),
     .rst        (rst),
-    .in_valid   (bd_valid),
+    .in_valid   (bd_update),
     .in_mask    (bd_mask),
     .in_raw     (bd_raw),
     .in_advance (bd_advance),
