@@ -46,6 +46,7 @@ module ssca_edge_queue
   output logic [SLOTS-1:0]                   head_before_after,
   output logic [SLOTS-1:0]                   head_far_now,
   output logic [SLOTS-1:0]                   head_far_after,
+  output logic [SLOTS-1:0]                   head_near,
   output logic [SLOTS-1:0]                   head_place_before,
   output logic [1:0]                         since_push,
   output logic [WINDOW_BITS-1:0]             front_window,
@@ -72,6 +73,7 @@ module ssca_edge_queue
     logic                 before_after;
     logic                 far_now;
     logic                 far_after;
+    logic                 near;
     logic [SLOTS-1:0]     place_before;
   } flags_t;
 
@@ -86,6 +88,7 @@ module ssca_edge_queue
   flags_t                  slot_flags [SLOTS];
   logic [TIME_BITS-25:0]   tref_now_high;
   logic [TIME_BITS-25:0]   tref_after_high;
+  logic [TIME_BITS-14:0]   head_high;
 
   // Ring positions, one-hot. Each slot reads the ring through a copy of its
   // own, and each refill edge reads the store through its own pointer, so
@@ -132,6 +135,16 @@ module ssca_edge_queue
       far = a[TIME_BITS-1:24] != b_high_plus_one;
     end else begin
       far = a[TIME_BITS-1:24] != b[TIME_BITS-1:24];
+    end
+  endfunction
+
+  // The same test for a - b < 2^13, with a no earlier than b
+  function automatic logic near(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b,
+                                input logic [TIME_BITS-14:0] b_high_plus_one);
+    if (a[12:0] < b[12:0]) begin
+      near = a[TIME_BITS-1:13] == b_high_plus_one;
+    end else begin
+      near = a[TIME_BITS-1:13] == b[TIME_BITS-1:13];
     end
   endfunction
 
@@ -187,8 +200,13 @@ module ssca_edge_queue
   end
 
   // Flags of every entry for next cycle
+  // A restart batch moves every boundary one cycle after it leaves, too late
+  // for these compares. The near flag tells the repack which entries lie
+  // within 8,192 ticks of this cycle's first edge, and so in the first
+  // segment of a restart from it, as L is never shorter.
   assign tref_now_high = tref_now[TIME_BITS-1:24] + 1'b1;
   assign tref_after_high = tref_after[TIME_BITS-1:24] + 1'b1;
+  assign head_high = head_time[0][TIME_BITS-1:13] + 1'b1;
 
   always_comb begin
     for (int e = 0; e < HEAD; e++) begin
@@ -199,6 +217,7 @@ module ssca_edge_queue
       flags_next[e].before_after = earlier(edge_time, next_after);
       flags_next[e].far_now = far(edge_time, tref_now, tref_now_high);
       flags_next[e].far_after = far(edge_time, tref_after, tref_after_high);
+      flags_next[e].near = near(edge_time, head_time[0], head_high);
       flags_next[e].place_before[0] = 1'b0;
       for (int d = 1; d < SLOTS; d++) begin
         flags_next[e].place_before[d] = head_next[(e + d) % HEAD].time_[9:0] < edge_time[9:0];
@@ -288,6 +307,7 @@ module ssca_edge_queue
       head_before_after[i] = slot_flags[i].before_after;
       head_far_now[i] = slot_flags[i].far_now;
       head_far_after[i] = slot_flags[i].far_after;
+      head_near[i] = slot_flags[i].near;
     end
   end
 

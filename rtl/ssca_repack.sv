@@ -6,7 +6,11 @@
 // queue registers every time comparison that the decision needs, against the
 // boundaries of both outcomes of the cycle before, so we only pick the right
 // set. The segment tracker moves on as soon as the first edge lies in the
-// next segment, without waiting for the batch.
+// next segment, without waiting for the batch. A restart batch is issued as
+// soon as it is closed. The tracker and the reference ring take its first
+// edge in the same cycle, and for the one cycle in which the queue's flags
+// still hold the old boundaries the next batch is formed from edges near that
+// first edge alone.
 `default_nettype none
 
 module ssca_repack
@@ -33,6 +37,7 @@ module ssca_repack
   input  logic [SLOTS-1:0]                head_before_after,
   input  logic [SLOTS-1:0]                head_far_now,
   input  logic [SLOTS-1:0]                head_far_after,
+  input  logic [SLOTS-1:0]                head_near,
   input  logic [SLOTS-1:0]                head_place_before,
   input  logic [1:0]                      since_push,
   input  logic [WINDOW_BITS-1:0]          front_window,
@@ -86,9 +91,11 @@ module ssca_repack
   logic [TIME_BITS-1:0]   tref_ring [8];
   logic [2:0]             batch_index;
   logic                   restart_pending;
+  logic                   restart_known;
+  logic                   preloaded;
+  logic                   flags_stale;
+  logic                   near_ok;
   logic                   issued;
-  logic [1:0]             settle;
-  logic                   settling;
   logic [23:0]            tlast_prev;
 
   logic [23:0]            seg_start;
@@ -135,10 +142,11 @@ module ssca_repack
   endfunction
 
   // A shift moves every boundary on by one segment, and a fire moves the
-  // loop reference on by one ring entry.
-  assign in_current = shifted ? head_before_next : head_before_start;
-  assign in_next = shifted ? head_before_after : head_before_next;
-  assign far_from_tref = popped ? head_far_after : head_far_now;
+  // loop reference on by one ring entry. Stale flags count every edge as in
+  // the restart's first segment, and only near edges may then join a batch.
+  assign in_current = (shifted ? head_before_next : head_before_start) | {SLOTS{flags_stale}};
+  assign in_next = (shifted ? head_before_after : head_before_next) | {SLOTS{flags_stale}};
+  assign far_from_tref = (popped ? head_far_after : head_far_now) & ~{SLOTS{flags_stale}};
 
   // Per-edge tests
   always_comb begin
@@ -191,20 +199,24 @@ module ssca_repack
     end
 
     restart = present[0] && (restart_pending || head_mark[0] || |(span_run & far_from_tref));
+    near_ok = !flags_stale || &(head_near | ~span_run);
   end
 
-  // A restart reloads the tracker and the reference ring one cycle after its
-  // fire, and the queue's flags follow a cycle later, so nothing moves for
-  // two cycles.
-  assign settling = |settle;
-  assign ready = !tracker_busy && !settling;
+  // Restart preload
+  // While the head's first edge is known to start a restart batch, the
+  // tracker and the reference ring load from it in every cycle, whether or
+  // not the batch fires, because nothing else may move before it does. A
+  // restart found only by a later edge's distance from the reference is held
+  // in restart_pending and fires a cycle later.
+  assign restart_known = present[0] && (restart_pending || head_mark[0]);
+  assign ready = !tracker_busy && near_ok;
 
   // Fire or jump
   // The spare takes a batch whenever it is empty, so the fire never waits
   // for the loop's fr_take, which comes late.
   assign fr_free = !fr_valid || fr_take;
-  assign fire = present[0] && closed && !spare_valid && ready
-    && (restart || first_in_current || first_in_next);
+  assign fire = present[0] && closed && !spare_valid
+    && (restart_known || (!restart && ready && (first_in_current || first_in_next)));
 
   // The division starts before the batch is closed, to hide its stall behind
   // a burst. A later restart simply overwrites the tracker.
@@ -217,7 +229,7 @@ module ssca_repack
 
   // Every later edge lies past the current segment too, so the tracker moves
   // on without waiting for the batch. A restart batch overwrites it anyway.
-  assign shift = step || (present[0] && ready && first_in_next);
+  assign shift = step || (present[0] && ready && !restart_known && first_in_next);
 
   assign batch_mask = restart ? span_run : seg_run;
   assign count = run_length(batch_mask);
@@ -229,9 +241,8 @@ module ssca_repack
     .cfg_seg_len     (cfg_seg_len),
     .cfg_span_exp    (cfg_span_exp),
     .fire            (fire),
-    .restart         (fire && restart),
-    .restart_load    (settle[0]),
-    .restart_time    (spare.time_[0]),
+    .restart_load    (restart_known),
+    .restart_time    (head_time[0]),
     .advance         (shift),
     .jump            (jump),
     .jump_time       (head_time[0]),
@@ -253,8 +264,9 @@ module ssca_repack
       spare_valid <= 1'b0;
       batch_index <= '0;
       restart_pending <= 1'b1;
+      preloaded <= 1'b0;
+      flags_stale <= 1'b0;
       issued <= 1'b0;
-      settle <= '0;
       shifted <= 1'b0;
       popped <= 1'b0;
     end else begin
@@ -268,11 +280,12 @@ module ssca_repack
         batch_index <= batch_index + 1'b1;
       end
       issued <= fire;
-      settle <= {settle[0], fire && restart};
+      preloaded <= restart_known && !fire;
+      flags_stale <= restart_known && !preloaded;
       shifted <= shift;
       popped <= fire;
 
-      if (restart_req) begin
+      if (restart_req || (restart && !restart_known)) begin
         restart_pending <= 1'b1;
       end else if (fire && restart) begin
         restart_pending <= 1'b0;
@@ -296,22 +309,22 @@ module ssca_repack
   assign tlast_prev = issued ? spare_tlast[23:0] : tref_ring[batch_index - 1'b1][23:0];
 
   always_ff @(posedge clk) begin
-    if (settle[0]) begin
-      for (int e = 0; e < 8; e++) begin
-        tref_ring[e] <= spare.time_[0];
-      end
-    end
     if (issued) begin
       tref_ring[batch_index - 1'b1] <= spare_tlast;
+    end
+    if (restart_known) begin
+      for (int e = 0; e < 8; e++) begin
+        tref_ring[e] <= head_time[0];
+      end
     end
   end
 
   // Copies of the entries at the batch index and the next, for the queue's
   // compares. Neither entry is the one written after a fire.
   always_ff @(posedge clk) begin
-    if (settle[0]) begin
-      tref_now <= spare.time_[0];
-      tref_after <= spare.time_[0];
+    if (restart_known) begin
+      tref_now <= head_time[0];
+      tref_after <= head_time[0];
     end else if (fire) begin
       tref_now <= tref_after;
       tref_after <= tref_ring[batch_index + 2'd2];
@@ -367,12 +380,12 @@ module ssca_repack
 
   assert property (@(posedge clk) disable iff (rst) !fire || count != 3'd0);
   assert property (@(posedge clk) disable iff (rst) !fire || restart || !far_from_tref[0]);
-  assert property (@(posedge clk) disable iff (rst) !settle[0] || issued);
+  assert property (@(posedge clk) disable iff (rst) !(fire && restart) || restart_known);
   assert property (@(posedge clk) disable iff (rst) !spare_valid || fr_valid);
   assert property (@(posedge clk) disable iff (rst)
-    settling || restart_pending || tref_now == tref_ring[batch_index]);
+    restart_pending || tref_now == tref_ring[batch_index]);
   assert property (@(posedge clk) disable iff (rst)
-    settling || restart_pending || tref_after == tref_ring[batch_index + 1'b1]);
+    restart_pending || tref_after == tref_ring[batch_index + 1'b1]);
   assert property (@(posedge clk) disable iff (rst)
     !ready || restart_pending || next_after == next_next_start + TIME_BITS'(seg_len));
 
@@ -387,11 +400,13 @@ module ssca_repack
     assign from_tref = head_time[i] - tref_now;
 
     assert property (@(posedge clk) disable iff (rst)
-      !(ready && present[i]) || in_current[i] == to_next[TIME_BITS-1]);
+      !(ready && !flags_stale && present[i]) || in_current[i] == to_next[TIME_BITS-1]);
     assert property (@(posedge clk) disable iff (rst)
-      !(ready && present[i]) || in_next[i] == to_next_next[TIME_BITS-1]);
+      !(ready && !flags_stale && present[i]) || in_next[i] == to_next_next[TIME_BITS-1]);
     assert property (@(posedge clk) disable iff (rst)
-      !(ready && present[i]) || far_from_tref[i] == (from_tref >= TIME_BITS'(1 << 24)));
+      !(ready && !flags_stale && present[i]) || far_from_tref[i] == (from_tref >= TIME_BITS'(1 << 24)));
+    assert property (@(posedge clk) disable iff (rst)
+      !(flags_stale && present[i] && head_near[i]) || to_next[TIME_BITS-1]);
     assert property (@(posedge clk) disable iff (rst)
       i == 0 || !present[i] || head_place_before[i] == (head_time[i][9:0] < head_time[0][9:0]));
   end

@@ -4,8 +4,9 @@
 // a batch in the current or the next segment is placed without a stall, and
 // so that the edge queue can compare its edges a cycle ahead against the
 // boundaries both before and after a move. An edge further ahead starts a
-// radix-4 division of its distance from the current segment start by L,
-// which moves the tracker there in 11 cycles.
+// radix-8 division of its distance from the current segment start by L,
+// which moves the tracker there in 4 to 7 cycles, fewer for a shorter jump. A restart reloads the tracker
+// from the restart batch's first edge and cuts a division short.
 `default_nettype none
 
 module ssca_segment_tracker
@@ -18,7 +19,6 @@ module ssca_segment_tracker
   input  logic [2:0]           cfg_span_exp,
 
   input  logic                 fire,
-  input  logic                 restart,
   input  logic                 restart_load,
   input  logic [TIME_BITS-1:0] restart_time,
   input  logic                 advance,
@@ -40,37 +40,39 @@ module ssca_segment_tracker
   // change of up to 2^12 segments at k = 6.
   localparam int COUNT_BITS = 14;
   localparam int REMAINDER_BITS = 26;
-  localparam int MULTIPLE_BITS = 38;
-  localparam int DIGITS = 6;
+  localparam int PARTIAL_BITS = 28;
 
   logic [COUNT_BITS-1:0]     seg_count;
   logic [COUNT_BITS-1:0]     span_mask;
   logic [COUNT_BITS-1:0]     count_plus_one;
   logic [2:0]                span_exp;
 
-  // START forms the remainder from the registered target, away from the
-  // queue's read path. REFRESH gives the edge queue one cycle to compare its
-  // edges against the moved boundaries before anything uses them.
-  typedef enum logic [2:0] {IDLE, START, DIVIDE, SETTLE, MOVE, REFRESH} phase_t;
+  // REFRESH gives the edge queue one cycle to compare its edges against the
+  // moved boundaries before anything uses them.
+  typedef enum logic [1:0] {IDLE, DIVIDE, MOVE, REFRESH} phase_t;
   phase_t                    phase;
-  logic [2:0]                digit_count;
+  logic [1:0]                digit_count;
   logic [TIME_BITS-1:0]      target_time;
-  logic [REMAINDER_BITS-1:0] remainder;
+  logic [24:0]               remainder;
+  logic [11:0]               dividend_low;
   logic [11:0]               quotient;
-  logic [MULTIPLE_BITS-1:0]  multiple_1;
-  logic [MULTIPLE_BITS-1:0]  multiple_2;
-  logic [MULTIPLE_BITS-1:0]  multiple_3;
-  logic [REMAINDER_BITS-1:0] to_next;
-  logic [REMAINDER_BITS-1:0] to_next_next;
-  logic [REMAINDER_BITS-1:0] to_after;
+  logic [PARTIAL_BITS-1:0]   multiple_3;
+  logic [PARTIAL_BITS-1:0]   multiple_5;
+  logic [PARTIAL_BITS-1:0]   multiple_7;
 
   logic [REMAINDER_BITS-1:0] seg_start;
   logic [REMAINDER_BITS-1:0] distance;
   logic [REMAINDER_BITS-1:0] seg_len_3;
-  logic [MULTIPLE_BITS-1:0]  wide_remainder;
-  logic [1:0]                digit;
-  logic [MULTIPLE_BITS-1:0]  chosen;
+  logic [REMAINDER_BITS-1:0] cfg_len_3;
+  logic [PARTIAL_BITS-1:0]   partial;
+  logic [7:1][PARTIAL_BITS:0] trial;
+  logic [7:1]                fits;
+  logic [7:1]                last_fit;
+  logic [2:0]                digit;
+  logic [24:0]               digit_remainder;
   logic [COUNT_BITS-1:0]     jumped_count;
+  logic [2:0]                short_digits;
+  logic [1:0]                digits_less_one;
 
   assign span_mask = COUNT_BITS'((14'd128 << span_exp) - 14'd1);
   assign count_plus_one = seg_count + 1'b1;
@@ -79,26 +81,61 @@ module ssca_segment_tracker
   assign busy = phase != IDLE;
 
   assign seg_start_low = seg_start[23:0];
-  assign distance = target_time[REMAINDER_BITS-1:0] - seg_start;
+  assign distance = jump_time[REMAINDER_BITS-1:0] - seg_start;
   assign seg_len_3 = REMAINDER_BITS'(seg_len) + REMAINDER_BITS'({seg_len, 1'b0});
-  assign wide_remainder = MULTIPLE_BITS'(remainder);
+  assign cfg_len_3 = REMAINDER_BITS'(cfg_seg_len) + REMAINDER_BITS'({cfg_seg_len, 1'b0});
   assign jumped_count = seg_count + COUNT_BITS'(quotient);
 
-  // Radix-4 digit
+  // Digits the quotient needs
+  // Checking the distance against L times 8, 64 and 512 in the jump cycle
+  // lets a short jump skip its leading zero digits.
   always_comb begin
-    if (wide_remainder >= multiple_3) begin
-      digit = 2'd3;
-      chosen = multiple_3;
-    end else if (wide_remainder >= multiple_2) begin
-      digit = 2'd2;
-      chosen = multiple_2;
-    end else if (wide_remainder >= multiple_1) begin
-      digit = 2'd1;
-      chosen = multiple_1;
+    short_digits[0] = 34'(distance) < (34'(seg_len) << 3);
+    short_digits[1] = 34'(distance) < (34'(seg_len) << 6);
+    short_digits[2] = 34'(distance) < (34'(seg_len) << 9);
+    if (short_digits[0]) begin
+      digits_less_one = 2'd0;
+    end else if (short_digits[1]) begin
+      digits_less_one = 2'd1;
+    end else if (short_digits[2]) begin
+      digits_less_one = 2'd2;
     end else begin
-      digit = 2'd0;
-      chosen = '0;
+      digits_less_one = 2'd3;
     end
+  end
+
+  // Radix-8 digit
+  // The trial differences fall as the multiple grows, so the last one that
+  // stays positive gives the digit and the new remainder.
+  assign partial = {remainder, dividend_low[11:9]};
+
+  always_comb begin
+    trial[1] = {1'b0, partial} - (PARTIAL_BITS + 1)'(seg_len);
+    trial[2] = {1'b0, partial} - (PARTIAL_BITS + 1)'({seg_len, 1'b0});
+    trial[3] = {1'b0, partial} - {1'b0, multiple_3};
+    trial[4] = {1'b0, partial} - (PARTIAL_BITS + 1)'({seg_len, 2'b00});
+    trial[5] = {1'b0, partial} - {1'b0, multiple_5};
+    trial[6] = {1'b0, partial} - {multiple_3, 1'b0};
+    trial[7] = {1'b0, partial} - {1'b0, multiple_7};
+    for (int k = 1; k <= 7; k++) begin
+      fits[k] = !trial[k][PARTIAL_BITS];
+    end
+    last_fit = fits & ~{1'b0, fits[7:2]};
+    digit[2] = |last_fit[7:4];
+    digit[1] = last_fit[2] || last_fit[3] || last_fit[6] || last_fit[7];
+    digit[0] = last_fit[1] || last_fit[3] || last_fit[5] || last_fit[7];
+    digit_remainder = fits[1] ? 25'd0 : partial[24:0];
+    for (int k = 1; k <= 7; k++) begin
+      digit_remainder = digit_remainder | ({25{last_fit[k]}} & trial[k][24:0]);
+    end
+  end
+
+  // Multiples of L for the digits, registered because L changes only at a
+  // restart, and a division never starts within two cycles of one
+  always_ff @(posedge clk) begin
+    multiple_3 <= PARTIAL_BITS'(seg_len_3);
+    multiple_5 <= PARTIAL_BITS'(seg_len) + PARTIAL_BITS'({seg_len, 2'b00});
+    multiple_7 <= PARTIAL_BITS'({seg_len, 3'b000}) - PARTIAL_BITS'(seg_len);
   end
 
   // Control
@@ -114,38 +151,30 @@ module ssca_segment_tracker
       case (phase)
         IDLE: begin
           if (jump) begin
-            phase <= START;
+            phase <= DIVIDE;
           end
-        end
-        START: begin
-          phase <= DIVIDE;
-          digit_count <= 3'(DIGITS - 1);
+          digit_count <= digits_less_one;
         end
         DIVIDE: begin
           digit_count <= digit_count - 1'b1;
           if (digit_count == '0) begin
-            phase <= SETTLE;
+            phase <= MOVE;
           end
-        end
-        SETTLE: begin
-          phase <= MOVE;
-          seg_count <= jumped_count;
-          span_pending <= span_pending || |((jumped_count ^ seg_count) & ~span_mask);
         end
         MOVE: begin
           phase <= REFRESH;
+          seg_count <= jumped_count;
+          span_pending <= span_pending || |((jumped_count ^ seg_count) & ~span_mask);
         end
         default: begin
           phase <= IDLE;
         end
       endcase
 
-      if (restart) begin
+      if (restart_load) begin
+        phase <= IDLE;
         seg_len <= cfg_seg_len;
         span_exp <= cfg_span_exp;
-      end
-
-      if (restart_load) begin
         seg_count <= '0;
         span_pending <= 1'b0;
       end else begin
@@ -162,45 +191,51 @@ module ssca_segment_tracker
   end
 
   // Division
-  // The target loads in every idle cycle, so that only the phase waits for
-  // the jump decision.
+  // The distance loads in every idle cycle, so that only the phase waits for
+  // the jump decision. With d digits the quotient is below 8^d, so the
+  // distance's bits above the lowest 3d start as a remainder below L.
   always_ff @(posedge clk) begin
     if (phase == IDLE) begin
       target_time <= jump_time;
-    end
-    if (phase == START) begin
-      remainder <= distance;
+      case (digits_less_one)
+        2'd0: begin
+          remainder <= 25'(distance[REMAINDER_BITS-1:3]);
+          dividend_low <= {distance[2:0], 9'd0};
+        end
+        2'd1: begin
+          remainder <= 25'(distance[REMAINDER_BITS-1:6]);
+          dividend_low <= {distance[5:0], 6'd0};
+        end
+        2'd2: begin
+          remainder <= 25'(distance[REMAINDER_BITS-1:9]);
+          dividend_low <= {distance[8:0], 3'd0};
+        end
+        default: begin
+          remainder <= 25'(distance[REMAINDER_BITS-1:12]);
+          dividend_low <= distance[11:0];
+        end
+      endcase
       quotient <= '0;
-      multiple_1 <= MULTIPLE_BITS'(seg_len) << (2 * (DIGITS - 1));
-      multiple_2 <= MULTIPLE_BITS'({seg_len, 1'b0}) << (2 * (DIGITS - 1));
-      multiple_3 <= MULTIPLE_BITS'(seg_len_3) << (2 * (DIGITS - 1));
     end
     if (phase == DIVIDE) begin
-      remainder <= REMAINDER_BITS'(wide_remainder - chosen);
-      quotient <= {quotient[9:0], digit};
-      multiple_1 <= multiple_1 >> 2;
-      multiple_2 <= multiple_2 >> 2;
-      multiple_3 <= multiple_3 >> 2;
-    end
-    if (phase == SETTLE) begin
-      to_next <= REMAINDER_BITS'(seg_len) - remainder;
-      to_next_next <= REMAINDER_BITS'({seg_len, 1'b0}) - remainder;
-      to_after <= seg_len_3 - remainder;
+      remainder <= digit_remainder;
+      dividend_low <= {dividend_low[8:0], 3'b000};
+      quotient <= {quotient[8:0], digit};
     end
   end
 
   // Segment times
   always_ff @(posedge clk) begin
-    if (phase == MOVE) begin
-      seg_start <= target_time[REMAINDER_BITS-1:0] - remainder;
-      next_start <= target_time + TIME_BITS'(to_next);
-      next_next_start <= target_time + TIME_BITS'(to_next_next);
-      next_after <= target_time + TIME_BITS'(to_after);
-    end else if (restart_load) begin
+    if (restart_load) begin
       seg_start <= restart_time[REMAINDER_BITS-1:0];
-      next_start <= restart_time + TIME_BITS'(seg_len);
-      next_next_start <= restart_time + TIME_BITS'({seg_len, 1'b0});
-      next_after <= restart_time + TIME_BITS'(seg_len_3);
+      next_start <= restart_time + TIME_BITS'(cfg_seg_len);
+      next_next_start <= restart_time + TIME_BITS'({cfg_seg_len, 1'b0});
+      next_after <= restart_time + TIME_BITS'(cfg_len_3);
+    end else if (phase == MOVE) begin
+      seg_start <= target_time[REMAINDER_BITS-1:0] - REMAINDER_BITS'(remainder);
+      next_start <= target_time + TIME_BITS'(seg_len) - TIME_BITS'(remainder);
+      next_next_start <= target_time + TIME_BITS'({seg_len, 1'b0}) - TIME_BITS'(remainder);
+      next_after <= target_time + TIME_BITS'(seg_len_3) - TIME_BITS'(remainder);
     end else if (advance) begin
       seg_start <= next_start[REMAINDER_BITS-1:0];
       next_start <= next_next_start;
@@ -209,10 +244,13 @@ module ssca_segment_tracker
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(busy && (fire || advance)));
-  assert property (@(posedge clk) disable iff (rst) !(jump && (busy || advance || restart)));
-  assert property (@(posedge clk) disable iff (rst) !(restart_load && (busy || advance || jump || fire)));
-  assert property (@(posedge clk) disable iff (rst) phase != MOVE || 25'(remainder) < seg_len);
+  assert property (@(posedge clk) disable iff (rst) !(busy && advance));
+  assert property (@(posedge clk) disable iff (rst) !(busy && fire && !restart_load));
+  assert property (@(posedge clk) disable iff (rst) !(jump && (busy || advance || restart_load)));
+  assert property (@(posedge clk) disable iff (rst) !(restart_load && advance));
+  assert property (@(posedge clk) disable iff (rst) phase != MOVE || remainder < seg_len);
+  assert property (@(posedge clk) disable iff (rst)
+    phase != DIVIDE || (multiple_3 == PARTIAL_BITS'(seg_len) * 3 && multiple_7 == PARTIAL_BITS'(seg_len) * 7));
 
 endmodule
 

@@ -75,6 +75,7 @@ module ssca_track
   logic [SLOTS-1:0]                head_before_after;
   logic [SLOTS-1:0]                head_far_now;
   logic [SLOTS-1:0]                head_far_after;
+  logic [SLOTS-1:0]                head_near;
   logic [SLOTS-1:0]                head_place_before;
   logic [1:0]                      since_push;
   logic [WINDOW_BITS-1:0]          front_window;
@@ -150,6 +151,7 @@ module ssca_track
     .head_before_after (head_before_after),
     .head_far_now      (head_far_now),
     .head_far_after    (head_far_after),
+    .head_near         (head_near),
     .head_place_before (head_place_before),
     .since_push    (since_push),
     .front_window  (front_window),
@@ -175,6 +177,7 @@ module ssca_track
     .head_before_after (head_before_after),
     .head_far_now      (head_far_now),
     .head_far_after    (head_far_after),
+    .head_near         (head_near),
     .head_place_before (head_place_before),
     .since_push    (since_push),
     .front_window  (front_window),
