@@ -152,7 +152,10 @@ queue has room for all of them. Otherwise all of them are *refused*, and
 each lane's ``REFUSED`` counter counts its own edge. Every accepted edge
 yields exactly one TIE value, in edge order, unless a core reset comes
 first. With the lanes at 600 MHz and ``tie_ready`` high no edge is ever
-refused. The block accepts 2.7 G edges/s (three edges every core
+refused, whatever the number and rate of restarts. The exception is
+lanes whose window numbers all skip ahead, by 4,096 windows or more in
+several steps without an edge between them, or twice within about 70 ns
+(specification, "Edge queue"). The block accepts 2.7 G edges/s (three edges every core
 cycle) for as long as ``tie_ready`` is high and no SSC segment boundary
 splits a batch.
 

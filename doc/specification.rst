@@ -136,8 +136,10 @@ next edges while all of these hold:
 
 A batch is closed as soon as the next edge breaks a rule, or once the
 merge has emitted every window that could still hold an edge for it
-(the window of the first edge plus ``B / 1024``), or when no lane is
-joined. Slot ``i`` of a batch holds its ``i``-th edge.
+(the window of the first edge plus ``B / 1024``), or once every lane has
+left the merge. In the last case the edges of every window emitted before
+the leave are still offered to the batch first. Slot ``i`` of a batch
+holds its ``i``-th edge.
 
 Whether a batch restarts the loop (below) is decided on the candidate
 that the first and third rules alone give. A restart batch is that
@@ -164,7 +166,9 @@ restart are numbered from the restart batch ``m``, and every batch from
 it is the first batch after a core reset, after a first join or after a
 ``CTRL.RESTART`` write, or if its last edge lies 2^24 ticks or more after
 ``Tref`` of ``S(n-8)``. A restart also restarts the SSC profile (below)
-and counts in ``RESTARTS``.
+and counts in ``RESTARTS``. The batches before ``m`` keep the values that
+their own states give, and their updates ``S(n)`` with ``n < m`` are
+never read.
 
 **Phase detectors.** For edge ``i`` of batch ``n`` at time ``T(i)``,
 with ``S = S(n-8)``:
@@ -283,7 +287,7 @@ Units and pipeline
    * - Edge queue, repack and segment tracker
      - ``ssca_edge_queue``, ``ssca_repack``
      - ``core_clk``
-     - Batches, segments and places, output credits, restart hold
+     - Batches, segments and places, output credits
    * - Phase detectors, loop filter, NCO
      - ``ssca_loop``, ``ssca_phase_detector``, ``ssca_loop_filter``
      - ``core_clk``
@@ -345,6 +349,35 @@ through to such a read. Because batches issue at most once a cycle, no
 read ever sees an entry older than it should, and with gaps in the
 traffic the entry is simply older than the newest state. The phase is
 needed only from P3, so its read in P2 needs no bypass.
+
+A restart batch is issued like any other, right behind the batches
+before it. It writes the restart frequency into every history entry in
+its P0 and phase 0 in its P1, one cycle after the batch ahead has read
+its phase. The loop filter takes the restart state in the restart batch's
+F0, after every batch that entered the filter before the restart has
+left F3. The batches that were in P0 to F2 when the restart batch was
+issued finish with their own raw TIE, but their updates are dropped, both
+in the filter and in the history, so the restart state is what batches
+``m`` to ``m + 7`` read.
+
+The segment tracker needs no cycle of its own for a restart either. While
+the edge at the head of the queue is known to open a restart batch (a
+restart request, a core reset or a first join), the tracker and the ring
+of loop references load from its time in every cycle. For the one cycle
+in which the queue's registered boundary flags still compare against the
+old segments, the next batch may take only edges that lie less than
+8,192 ticks after the restart edge, which are in its first segment
+because ``L`` is at least 8,192. Otherwise it waits one cycle. A restart
+found only from a later edge's distance to ``Tref`` is held for one cycle
+first.
+
+An edge that lies beyond the next segment makes the tracker divide its
+distance from the current segment start by ``L``, in radix-8 digits. The
+quotient has ``d`` digits, from 1 to 4, where ``8^d`` is the smallest
+power of 8 above it, and no batch is issued for ``d + 2`` cycles: the
+jump decision, one cycle a digit, and the move. In the cycle after the
+move a batch may start from that edge again, with the edges that lie in
+the rest of its segment.
 
 Memories
 --------
@@ -488,6 +521,54 @@ ticks, so that three edges of two consecutive windows still fit in one
 batch. The largest units are the edge queue, the correction, the loop
 filter and the output queue, mostly flip-flops with their hold
 multiplexers (ASAP7 has no enable flop) and the multipliers.
+
+Edge queue
+~~~~~~~~~~
+
+The edge queue absorbs the cycles in which no batch is issued. A window
+is accepted while the queue's 32 entries have room for its edges after
+any push in flight. The head registers (2 x SLOTS) hold edges too, so a
+full-load window of four edges is first refused when 28 + 2 x SLOTS edges
+wait, 34 at SLOTS = 3 and 36 at SLOTS = 4.
+
+With four lanes at 600 MHz the merge delivers 2.4 G edges/s, 2.67 edges
+a core cycle on average. For a few cycles after it has waited for a lane
+it emits one window a cycle from the records that the lane FIFOs hold,
+four edges a cycle. The repack issues up to SLOTS edges a cycle, so a
+backlog drains by 0.33 edges a cycle at SLOTS = 3 and by 1.33 at
+SLOTS = 4. Restarts stop no issue (tracking loop, above), so any number
+of them at any rate leaves the queue as it is. The remaining stalls are
+these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall
+     - Cycles
+     - When
+   * - Restart found from an edge's distance to ``Tref``
+     - 1
+     - After 2^24 ticks without a batch, with the queue empty
+   * - Stale boundary flags after a restart
+     - 1
+     - An edge of the next batch lies 8,192 ticks or more after the
+       restart edge
+   * - Segment division
+     - ``d + 2``, 3 to 6
+     - An edge lies beyond the next segment
+
+A division at full load follows a skip of the merge's window count,
+which is at most 2,048 windows in one step. With the rest of the current
+segment the distance is then below 2^21 + ``L`` ticks, so at
+``L`` = 8,192 the quotient is at most 257 and has three digits. The stall
+is then 5 cycles. It starts with the full-load level of the queue, at
+most 10 edges at SLOTS = 3, and the merge can deliver four edges in each
+of its cycles, so the queue holds at most 10 + 5 x 4 = 30 edges, under
+the 34 at which a window is refused. The bench's skip stimulus at
+``L`` = 8,192 reaches 28. The backlog then drains in about 60 cycles at
+SLOTS = 3 and 15 at SLOTS = 4. Only a four-digit division (a distance of
+512 segments or more, which takes several skips without an edge between
+them) or a second division before the drain could reach 34.
 
 Every bench run passes at SLOTS = 3 and at 4, each against cases
 generated for its value (``tests/slots/run_slots.py``). At 5 a batch can
