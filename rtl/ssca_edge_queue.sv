@@ -33,6 +33,7 @@ module ssca_edge_queue
   input  logic [TIME_BITS-1:0]               next_after,
   input  logic [TIME_BITS-1:0]               tref_now,
   input  logic [TIME_BITS-1:0]               tref_after,
+  input  logic [11:0]                        room,
 
   output logic [5:0]                         head_fill,
   output logic                               head_more,
@@ -47,6 +48,7 @@ module ssca_edge_queue
   output logic [SLOTS-1:0]                   head_far_now,
   output logic [SLOTS-1:0]                   head_far_after,
   output logic [SLOTS-1:0]                   head_near,
+  output logic [SLOTS-1:0]                   head_in_room,
   output logic [SLOTS-1:0]                   head_place_before,
   output logic [1:0]                         since_push,
   output logic [WINDOW_BITS-1:0]             front_window,
@@ -74,6 +76,7 @@ module ssca_edge_queue
     logic                 far_now;
     logic                 far_after;
     logic                 near;
+    logic                 in_room;
     logic [SLOTS-1:0]     place_before;
   } flags_t;
 
@@ -203,7 +206,10 @@ module ssca_edge_queue
   // A restart batch moves every boundary one cycle after it leaves, too late
   // for these compares. The near flag tells the repack which entries lie
   // within 8,192 ticks of this cycle's first edge, and so in the first
-  // segment of a restart from it, as L is never shorter.
+  // segment of a restart from it, as L is never shorter. After a segment
+  // jump the in_room flag does the same for the rest of the first edge's
+  // segment, compared on the low bits alone because no edge further than
+  // 2,048 ticks from the first joins its batch.
   assign tref_now_high = tref_now[TIME_BITS-1:24] + 1'b1;
   assign tref_after_high = tref_after[TIME_BITS-1:24] + 1'b1;
   assign head_high = head_time[0][TIME_BITS-1:13] + 1'b1;
@@ -211,6 +217,7 @@ module ssca_edge_queue
   always_comb begin
     for (int e = 0; e < HEAD; e++) begin
       logic [TIME_BITS-1:0] edge_time;
+      logic [10:0] offset;
       edge_time = head_next[e].time_;
       flags_next[e].before_start = earlier(edge_time, next_start);
       flags_next[e].before_next = earlier(edge_time, next_next_start);
@@ -218,6 +225,8 @@ module ssca_edge_queue
       flags_next[e].far_now = far(edge_time, tref_now, tref_now_high);
       flags_next[e].far_after = far(edge_time, tref_after, tref_after_high);
       flags_next[e].near = near(edge_time, head_time[0], head_high);
+      offset = edge_time[10:0] - head_time[0][10:0];
+      flags_next[e].in_room = {1'b0, offset} < room;
       flags_next[e].place_before[0] = 1'b0;
       for (int d = 1; d < SLOTS; d++) begin
         flags_next[e].place_before[d] = head_next[(e + d) % HEAD].time_[9:0] < edge_time[9:0];
@@ -308,6 +317,7 @@ module ssca_edge_queue
       head_far_now[i] = slot_flags[i].far_now;
       head_far_after[i] = slot_flags[i].far_after;
       head_near[i] = slot_flags[i].near;
+      head_in_room[i] = slot_flags[i].in_room;
     end
   end
 

@@ -38,6 +38,7 @@ module ssca_repack
   input  logic [SLOTS-1:0]                head_far_now,
   input  logic [SLOTS-1:0]                head_far_after,
   input  logic [SLOTS-1:0]                head_near,
+  input  logic [SLOTS-1:0]                head_in_room,
   input  logic [SLOTS-1:0]                head_place_before,
   input  logic [1:0]                      since_push,
   input  logic [WINDOW_BITS-1:0]          front_window,
@@ -49,6 +50,7 @@ module ssca_repack
   output logic [TIME_BITS-1:0]            next_after,
   output logic [TIME_BITS-1:0]            tref_now,
   output logic [TIME_BITS-1:0]            tref_after,
+  output logic [11:0]                     room,
 
   output logic                            fr_valid,
   output logic [2:0]                      fr_count,
@@ -103,6 +105,9 @@ module ssca_repack
   logic                   span_pending;
   logic                   next_span_start;
   logic                   tracker_busy;
+  logic                   refreshing;
+  logic [SLOTS-1:0]       in_current_flags;
+  logic [SLOTS-1:0]       in_next_flags;
 
   // Outcome of the cycle before, which chooses the flags' boundaries
   logic                   shifted;
@@ -144,8 +149,12 @@ module ssca_repack
   // A shift moves every boundary on by one segment, and a fire moves the
   // loop reference on by one ring entry. Stale flags count every edge as in
   // the restart's first segment, and only near edges may then join a batch.
-  assign in_current = (shifted ? head_before_next : head_before_start) | {SLOTS{flags_stale}};
-  assign in_next = (shifted ? head_before_after : head_before_next) | {SLOTS{flags_stale}};
+  // While the tracker refreshes after a jump, the edges in room are those in
+  // the target's segment.
+  assign in_current_flags = shifted ? head_before_next : head_before_start;
+  assign in_next_flags = shifted ? head_before_after : head_before_next;
+  assign in_current = (refreshing ? head_in_room : in_current_flags) | {SLOTS{flags_stale}};
+  assign in_next = (refreshing ? head_in_room : in_next_flags) | {SLOTS{flags_stale}};
   assign far_from_tref = (popped ? head_far_after : head_far_now) & ~{SLOTS{flags_stale}};
 
   // Per-edge tests
@@ -254,6 +263,8 @@ module ssca_repack
     .span_pending    (span_pending),
     .next_span_start (next_span_start),
     .busy            (tracker_busy),
+    .refreshing      (refreshing),
+    .room            (room),
     .seg_len         (seg_len)
   );
 
@@ -400,9 +411,11 @@ module ssca_repack
     assign from_tref = head_time[i] - tref_now;
 
     assert property (@(posedge clk) disable iff (rst)
-      !(ready && !flags_stale && present[i]) || in_current[i] == to_next[TIME_BITS-1]);
+      !(ready && !flags_stale && !refreshing && present[i]) || in_current[i] == to_next[TIME_BITS-1]);
     assert property (@(posedge clk) disable iff (rst)
-      !(ready && !flags_stale && present[i]) || in_next[i] == to_next_next[TIME_BITS-1]);
+      !(ready && !flags_stale && !refreshing && present[i]) || in_next[i] == to_next_next[TIME_BITS-1]);
+    assert property (@(posedge clk) disable iff (rst)
+      !(refreshing && span_run[i]) || in_current[i] == to_next[TIME_BITS-1]);
     assert property (@(posedge clk) disable iff (rst)
       !(ready && !flags_stale && present[i]) || far_from_tref[i] == (from_tref >= TIME_BITS'(1 << 24)));
     assert property (@(posedge clk) disable iff (rst)

@@ -5,7 +5,7 @@
 // so that the edge queue can compare its edges a cycle ahead against the
 // boundaries both before and after a move. An edge further ahead starts a
 // radix-8 division of its distance from the current segment start by L,
-// which moves the tracker there in 4 to 7 cycles, fewer for a shorter jump. A restart reloads the tracker
+// which moves the tracker there in 3 to 6 cycles, fewer for a shorter jump. A restart reloads the tracker
 // from the restart batch's first edge and cuts a division short.
 `default_nettype none
 
@@ -33,6 +33,8 @@ module ssca_segment_tracker
   output logic                 span_pending,
   output logic                 next_span_start,
   output logic                 busy,
+  output logic                 refreshing,
+  output logic [11:0]          room,
   output logic [24:0]          seg_len
 );
 
@@ -47,8 +49,10 @@ module ssca_segment_tracker
   logic [COUNT_BITS-1:0]     count_plus_one;
   logic [2:0]                span_exp;
 
-  // REFRESH gives the edge queue one cycle to compare its edges against the
-  // moved boundaries before anything uses them.
+  // In REFRESH the edge queue compares its edges against the moved
+  // boundaries. A batch may still start that cycle, because the queue also
+  // tells which edges lie within room ticks of the target, the rest of its
+  // segment, which is all a batch from the target needs.
   typedef enum logic [1:0] {IDLE, DIVIDE, MOVE, REFRESH} phase_t;
   phase_t                    phase;
   logic [1:0]                digit_count;
@@ -72,19 +76,23 @@ module ssca_segment_tracker
   logic [24:0]               digit_remainder;
   logic [COUNT_BITS-1:0]     jumped_count;
   logic [2:0]                short_digits;
+  logic [24:0]               room_left;
   logic [1:0]                digits_less_one;
 
   assign span_mask = COUNT_BITS'((14'd128 << span_exp) - 14'd1);
   assign count_plus_one = seg_count + 1'b1;
   assign next_span_start = (count_plus_one & span_mask) == '0;
   assign segment = seg_count[6:0];
-  assign busy = phase != IDLE;
+  assign busy = phase == DIVIDE || phase == MOVE;
+  assign refreshing = phase == REFRESH;
 
   assign seg_start_low = seg_start[23:0];
   assign distance = jump_time[REMAINDER_BITS-1:0] - seg_start;
   assign seg_len_3 = REMAINDER_BITS'(seg_len) + REMAINDER_BITS'({seg_len, 1'b0});
   assign cfg_len_3 = REMAINDER_BITS'(cfg_seg_len) + REMAINDER_BITS'({cfg_seg_len, 1'b0});
   assign jumped_count = seg_count + COUNT_BITS'(quotient);
+  assign room_left = 25'(seg_len - remainder);
+  assign room = (room_left >= 25'd2048) ? 12'd2048 : room_left[11:0];
 
   // Digits the quotient needs
   // Checking the distance against L times 8, 64 and 512 in the jump cycle
@@ -244,7 +252,7 @@ module ssca_segment_tracker
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(busy && advance));
+  assert property (@(posedge clk) disable iff (rst) !((busy || refreshing) && advance));
   assert property (@(posedge clk) disable iff (rst) !(busy && fire && !restart_load));
   assert property (@(posedge clk) disable iff (rst) !(jump && (busy || advance || restart_load)));
   assert property (@(posedge clk) disable iff (rst) !(restart_load && advance));

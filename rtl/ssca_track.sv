@@ -76,6 +76,8 @@ module ssca_track
   logic [SLOTS-1:0]                head_far_now;
   logic [SLOTS-1:0]                head_far_after;
   logic [SLOTS-1:0]                head_near;
+  logic [SLOTS-1:0]                head_in_room;
+  logic [11:0]                     room;
   logic [SLOTS-1:0]                head_place_before;
   logic [1:0]                      since_push;
   logic [WINDOW_BITS-1:0]          front_window;
@@ -139,6 +141,7 @@ module ssca_track
     .next_after    (next_after),
     .tref_now      (tref_now),
     .tref_after    (tref_after),
+    .room          (room),
     .head_fill     (head_fill),
     .head_more     (head_more),
     .head_time     (head_time),
@@ -152,6 +155,7 @@ module ssca_track
     .head_far_now      (head_far_now),
     .head_far_after    (head_far_after),
     .head_near         (head_near),
+    .head_in_room      (head_in_room),
     .head_place_before (head_place_before),
     .since_push    (since_push),
     .front_window  (front_window),
@@ -178,6 +182,7 @@ module ssca_track
     .head_far_now      (head_far_now),
     .head_far_after    (head_far_after),
     .head_near         (head_near),
+    .head_in_room      (head_in_room),
     .head_place_before (head_place_before),
     .since_push    (since_push),
     .front_window  (front_window),
@@ -188,6 +193,7 @@ module ssca_track
     .next_after    (next_after),
     .tref_now      (tref_now),
     .tref_after    (tref_after),
+    .room          (room),
     .fr_valid      (fr_valid),
     .fr_count      (fr_count),
     .fr_time       (fr_time),
