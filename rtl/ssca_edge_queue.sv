@@ -33,6 +33,7 @@ module ssca_edge_queue
   input  logic [TIME_BITS-1:0]               next_after,
   input  logic [TIME_BITS-1:0]               tref_now,
   input  logic [TIME_BITS-1:0]               tref_after,
+  input  logic [11:0]                        room,
 
   output logic [5:0]                         head_fill,
   output logic                               head_more,
@@ -46,6 +47,8 @@ module ssca_edge_queue
   output logic [SLOTS-1:0]                   head_before_after,
   output logic [SLOTS-1:0]                   head_far_now,
   output logic [SLOTS-1:0]                   head_far_after,
+  output logic [SLOTS-1:0]                   head_near,
+  output logic [SLOTS-1:0]                   head_in_room,
   output logic [SLOTS-1:0]                   head_place_before,
   output logic [1:0]                         since_push,
   output logic [WINDOW_BITS-1:0]             front_window,
@@ -72,6 +75,8 @@ module ssca_edge_queue
     logic                 before_after;
     logic                 far_now;
     logic                 far_after;
+    logic                 near;
+    logic                 in_room;
     logic [SLOTS-1:0]     place_before;
   } flags_t;
 
@@ -86,6 +91,7 @@ module ssca_edge_queue
   flags_t                  slot_flags [SLOTS];
   logic [TIME_BITS-25:0]   tref_now_high;
   logic [TIME_BITS-25:0]   tref_after_high;
+  logic [TIME_BITS-14:0]   head_high;
 
   // Ring positions, one-hot. Each slot reads the ring through a copy of its
   // own, and each refill edge reads the store through its own pointer, so
@@ -107,6 +113,7 @@ module ssca_edge_queue
   logic [WINDOW_BITS-1:0]  window_gap;
   logic [1:0]              window_step;
   logic                    mark_pending;
+  logic                    joined_before;
 
   function automatic logic [HEAD-1:0] turn(input logic [HEAD-1:0] ring, input logic [5:0] amount);
     turn = ring;
@@ -131,6 +138,16 @@ module ssca_edge_queue
       far = a[TIME_BITS-1:24] != b_high_plus_one;
     end else begin
       far = a[TIME_BITS-1:24] != b[TIME_BITS-1:24];
+    end
+  endfunction
+
+  // The same test for a - b < 2^13, with a no earlier than b
+  function automatic logic near(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b,
+                                input logic [TIME_BITS-14:0] b_high_plus_one);
+    if (a[12:0] < b[12:0]) begin
+      near = a[TIME_BITS-1:13] == b_high_plus_one;
+    end else begin
+      near = a[TIME_BITS-1:13] == b[TIME_BITS-1:13];
     end
   endfunction
 
@@ -186,18 +203,30 @@ module ssca_edge_queue
   end
 
   // Flags of every entry for next cycle
+  // A restart batch moves every boundary one cycle after it leaves, too late
+  // for these compares. The near flag tells the repack which entries lie
+  // within 8,192 ticks of this cycle's first edge, and so in the first
+  // segment of a restart from it, as L is never shorter. After a segment
+  // jump the in_room flag does the same for the rest of the first edge's
+  // segment, compared on the low bits alone because no edge further than
+  // 2,048 ticks from the first joins its batch.
   assign tref_now_high = tref_now[TIME_BITS-1:24] + 1'b1;
   assign tref_after_high = tref_after[TIME_BITS-1:24] + 1'b1;
+  assign head_high = head_time[0][TIME_BITS-1:13] + 1'b1;
 
   always_comb begin
     for (int e = 0; e < HEAD; e++) begin
       logic [TIME_BITS-1:0] edge_time;
+      logic [10:0] offset;
       edge_time = head_next[e].time_;
       flags_next[e].before_start = earlier(edge_time, next_start);
       flags_next[e].before_next = earlier(edge_time, next_next_start);
       flags_next[e].before_after = earlier(edge_time, next_after);
       flags_next[e].far_now = far(edge_time, tref_now, tref_now_high);
       flags_next[e].far_after = far(edge_time, tref_after, tref_after_high);
+      flags_next[e].near = near(edge_time, head_time[0], head_high);
+      offset = edge_time[10:0] - head_time[0][10:0];
+      flags_next[e].in_room = {1'b0, offset} < room;
       flags_next[e].place_before[0] = 1'b0;
       for (int d = 1; d < SLOTS; d++) begin
         flags_next[e].place_before[d] = head_next[(e + d) % HEAD].time_[9:0] < edge_time[9:0];
@@ -240,15 +269,21 @@ module ssca_edge_queue
   end
 
   // Window progress and restart marks
+  // The merge pushes a window two cycles after it emits it, and joined_any can
+  // fall in the cycle between, so joined stays high one cycle longer. The last
+  // window emitted while a lane was joined is then in the store, and counted by
+  // head_more, before the repack can close a batch for want of a lane.
   always_ff @(posedge clk) begin
     if (rst) begin
       last_window <= '0;
       front_window <= '0;
       since_push <= '0;
       mark_pending <= 1'b1;
+      joined_before <= 1'b0;
       joined <= 1'b0;
     end else begin
-      joined <= joined_any;
+      joined_before <= joined_any;
+      joined <= joined_any || joined_before;
       if (mw_valid) begin
         since_push <= mw_push ? 2'd0 : window_step;
         front_window <= mw_window;
@@ -281,6 +316,8 @@ module ssca_edge_queue
       head_before_after[i] = slot_flags[i].before_after;
       head_far_now[i] = slot_flags[i].far_now;
       head_far_after[i] = slot_flags[i].far_after;
+      head_near[i] = slot_flags[i].near;
+      head_in_room[i] = slot_flags[i].in_room;
     end
   end
 

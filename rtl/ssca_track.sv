@@ -75,6 +75,9 @@ module ssca_track
   logic [SLOTS-1:0]                head_before_after;
   logic [SLOTS-1:0]                head_far_now;
   logic [SLOTS-1:0]                head_far_after;
+  logic [SLOTS-1:0]                head_near;
+  logic [SLOTS-1:0]                head_in_room;
+  logic [11:0]                     room;
   logic [SLOTS-1:0]                head_place_before;
   logic [1:0]                      since_push;
   logic [WINDOW_BITS-1:0]          front_window;
@@ -109,6 +112,7 @@ module ssca_track
   logic [31:0]                     pd_phase;
 
   // Loop filter
+  logic                            bd_update;
   logic [SLOTS-1:0]                bd_mask;
   logic [TIME_BITS-1:0]            bd_advance;
   logic [2:0]                      bd_index;
@@ -137,6 +141,7 @@ module ssca_track
     .next_after    (next_after),
     .tref_now      (tref_now),
     .tref_after    (tref_after),
+    .room          (room),
     .head_fill     (head_fill),
     .head_more     (head_more),
     .head_time     (head_time),
@@ -149,6 +154,8 @@ module ssca_track
     .head_before_after (head_before_after),
     .head_far_now      (head_far_now),
     .head_far_after    (head_far_after),
+    .head_near         (head_near),
+    .head_in_room      (head_in_room),
     .head_place_before (head_place_before),
     .since_push    (since_push),
     .front_window  (front_window),
@@ -174,6 +181,8 @@ module ssca_track
     .head_before_after (head_before_after),
     .head_far_now      (head_far_now),
     .head_far_after    (head_far_after),
+    .head_near         (head_near),
+    .head_in_room      (head_in_room),
     .head_place_before (head_place_before),
     .since_push    (since_push),
     .front_window  (front_window),
@@ -184,6 +193,7 @@ module ssca_track
     .next_after    (next_after),
     .tref_now      (tref_now),
     .tref_after    (tref_after),
+    .room          (room),
     .fr_valid      (fr_valid),
     .fr_count      (fr_count),
     .fr_time       (fr_time),
@@ -236,6 +246,7 @@ module ssca_track
     .pd_offset     (pd_offset),
     .pd_phase      (pd_phase),
     .bd_valid      (bd_valid),
+    .bd_update     (bd_update),
     .bd_count      (bd_count),
     .bd_mask       (bd_mask),
     .bd_place      (bd_place),
@@ -266,7 +277,7 @@ module ssca_track
   ssca_loop_filter #(.SLOTS(SLOTS)) loop_filter (
     .clk        (clk),
     .rst        (rst),
-    .in_valid   (bd_valid),
+    .in_valid   (bd_update),
     .in_mask    (bd_mask),
     .in_raw     (bd_raw),
     .in_advance (bd_advance),
