@@ -51,7 +51,7 @@ module ssca_tb;
 
   // Run settings
   localparam string TEST_NAMES [12] = '{"workload", "capacity", "ssc", "backpressure", "pattern", "gap", "lanes", "resets", "reset_min", "records", "ahb", "signal_loss"};
-  localparam int TEST_LIMITS_NS [12] = '{80_000, 40_000, 200_000, 300_000, 40_000, 100_000, 100_000, 60_000, 100_000, 100_000, 40_000, 60_000};
+  localparam int TEST_LIMITS_NS [12] = '{80_000, 40_000, 300_000, 300_000, 40_000, 100_000, 200_000, 150_000, 100_000, 100_000, 80_000, 400_000};
 
   string test_name = "";
   int test_number = -1;
@@ -104,8 +104,13 @@ module ssca_tb;
   bit traffic_on [4] = '{default: 0};
   int traffic_density [4] = '{default: 100};
 
+  // Line index and place of the last edge each lane sent in each window number
+  int sent_index [4][4096];
+  int sent_place [4][4096];
+
   // A stretch lengthens the lane's next low phase once and so moves its clock for the rest of the run
   int stretch_ps [4] = '{default: 0};
+  int delay_ps [4] = '{default: 0};
 
   // A record whose window the lane has already sent repeats one that the merge has emitted, so it is late
   int window_shift [4] = '{default: 0};
@@ -209,6 +214,80 @@ module ssca_tb;
     return 12'((window_at_line0 + n + window_shift[lane]) & 4095);
   endfunction
 
+  // SSC data signal. A UI is 128 ticks at the top of a triangular down-spread of 0.5 %, and
+  // each UI boundary carries a transition with probability 0.4. A window takes at most one
+  // transition a lane, four in all, and each has up to 2 ticks of jitter.
+  bit ssc_on = 0;
+  int ssc_first_line = 0;
+  real ssc_phase = 0.0;
+  real ssc_period_ticks = 128.0 * 145408.0;
+  real ssc_boundary = 0.0;
+  longint ssc_pending = -1;
+  int ssc_generated = -1;
+  bit ssc_polarity = 0;
+  logic [23:0] ssc_records [16][4];
+
+  function automatic real ssc_ui(real ticks);
+    real phase;
+
+    phase = ssc_phase + ticks / ssc_period_ticks;
+    phase = phase - $floor(phase);
+    return 128.0 / (1.0 - 0.005 * (phase < 0.5 ? 2.0 * phase : 2.0 - 2.0 * phase));
+  endfunction
+
+  function automatic void ssc_generate(int g);
+    int count;
+    int lane;
+    longint window_end;
+
+    for (int l = 0; l < 4; l++)
+      ssc_records[g % 16][l] = {2'b00, window_of(l, ssc_first_line + g), 10'd0};
+    count = 0;
+    window_end = longint'(g + 1) * 1024;
+    forever begin
+      if (ssc_pending < 0) begin
+        ssc_boundary += ssc_ui(ssc_boundary);
+        if ($urandom_range(9, 0) < 4)
+          ssc_pending = longint'($floor(ssc_boundary)) + longint'(int'($urandom_range(4, 0)) - 2);
+      end else if (ssc_pending >= window_end) begin
+        break;
+      end else begin
+        if (count < 4) begin
+          lane = (g + count) % 4;
+          ssc_records[g % 16][lane] = {1'b1, ssc_polarity, window_of(lane, ssc_first_line + g),
+                                       10'(ssc_pending - longint'(g) * 1024)};
+          ssc_polarity ^= 1'b1;
+          count++;
+        end
+        ssc_pending = -1;
+      end
+    end
+  endfunction
+
+  function automatic logic [23:0] ssc_record(int lane, int n);
+    int g;
+
+    g = n - ssc_first_line;
+    if (g < 0)
+      return {2'b00, window_of(lane, n), 10'd0};
+    while (ssc_generated < g) begin
+      ssc_generated++;
+      ssc_generate(ssc_generated);
+    end
+    return ssc_records[g % 16][lane];
+  endfunction
+
+  // The signal starts at the given line with the given SSC phase, 0 being the top of the spread
+  task automatic ssc_start(int first, real phase, real period_ticks);
+    ssc_first_line = first;
+    ssc_phase = phase;
+    ssc_period_ticks = period_ticks;
+    ssc_boundary = 0.0;
+    ssc_pending = -1;
+    ssc_generated = -1;
+    ssc_on = 1;
+  endtask
+
   function automatic logic [23:0] record_for(int lane, int n);
     logic [23:0] idle;
     logic [23:0] listed;
@@ -227,6 +306,8 @@ module ssca_tb;
       end
       return idle;
     end
+    if (ssc_on)
+      return ssc_record(lane, n);
     if (!traffic_on[lane] || $urandom_range(99, 0) >= traffic_density[lane])
       return idle;
     place = 10'(lane * 256 + 120 + $urandom_range(15, 0));
@@ -254,6 +335,8 @@ module ssca_tb;
       int phase_ps;
       int low_ps;
 
+      for (int w = 0; w < 4096; w++)
+        sent_index[l][w] = -1_000_000_000;
       wait (clocks_on);
       phase_ps = 100 + (rx_period_ps * l + 2) / 4;
       line[l] = first_line - 1;
@@ -267,6 +350,8 @@ module ssca_tb;
             newest_index[l] = pending_index[l];
           if (pending_valid[l]) begin
             sent_total[l]++;
+            sent_index[l][pending_index[l] & 4095] = pending_index[l];
+            sent_place[l][pending_index[l] & 4095] = int'(rx_stamp[l][9:0]);
             if (pending_late[l])
               late_sent[l]++;
             else if (settled[l])
@@ -281,6 +366,7 @@ module ssca_tb;
         rx_clock[l] = 0;
         present(l, line[l] + 1);
         low_ps = rx_period_ps - rx_period_ps / 2 + stretch_ps[l];
+        delay_ps[l] += stretch_ps[l];
         stretch_ps[l] = 0;
         #(low_ps / 1000.0);
       end
@@ -346,11 +432,59 @@ module ssca_tb;
     .hresp(hresp)
   );
 
+  // TIE values from a marked one on, and the mean square of the values by arrival time
+  localparam int STREAM_VALUES = 4096;
+  localparam int RMS_BINS = 32;
+  logic [31:0] stream_mem [0:STREAM_VALUES-1];
+  int stream_from = 0;
+  bit rms_on = 0;
+  realtime rms_origin_ns = 0;
+  realtime rms_bin_ns = 1000.0;
+  real rms_sum [RMS_BINS];
+  int rms_count [RMS_BINS];
+
+  task automatic rms_start(realtime origin_ns, realtime bin_ns);
+    for (int i = 0; i < RMS_BINS; i++) begin
+      rms_sum[i] = 0.0;
+      rms_count[i] = 0;
+    end
+    rms_origin_ns = origin_ns;
+    rms_bin_ns = bin_ns;
+    rms_on = 1;
+  endtask
+
+  // RMS in UI over bins first to last
+  function automatic real rms_of(int first, int last);
+    real sum;
+    int count;
+
+    sum = 0.0;
+    count = 0;
+    for (int i = first; i <= last; i++) begin
+      sum += rms_sum[i];
+      count += rms_count[i];
+    end
+    return count == 0 ? 1.0 : $sqrt(sum / count);
+  endfunction
+
   // TIE stream
   task automatic take_value(logic [31:0] value);
     // The first edge of a restart batch has no offset from the new reference and no profile, so its value is 0
     if (values_since_reset == restart_value_index && value !== 32'h0)
       fail($sformatf("TIE value %0d opens a restart batch: expected 0, got 0x%08h", values_since_reset, value));
+    if (values_since_reset >= stream_from && values_since_reset - stream_from < STREAM_VALUES)
+      stream_mem[values_since_reset - stream_from] = value;
+    if (rms_on) begin
+      int bin;
+      real ui;
+
+      bin = int'($floor(($realtime - rms_origin_ns) / rms_bin_ns));
+      ui = real'($signed(value)) / 1073741824.0;
+      if (bin >= 0 && bin < RMS_BINS) begin
+        rms_sum[bin] += ui * ui;
+        rms_count[bin]++;
+      end
+    end
     values_since_reset++;
     if (!compare_values)
       return;
@@ -1014,6 +1148,50 @@ module ssca_tb;
     expect_register(PROFILES, 32'h0);
     write_register(PROFILE_SKIPS, 32'hFFFF_FFFF);
     expect_register(PROFILE_SKIPS, 32'h0);
+
+    check_first_profile();
+  endtask
+
+  // The first profile after a first join must fit the modulation and not the loop's pull-in. We
+  // compare each sixth of a span's corrected TIE with the same sixth of span 1, where the loop is
+  // locked and no profile applies yet, so that its TIE is raw.
+  localparam int PROFILE_SEG_LEN = 65536;
+  localparam real PROFILE_WORSE = 1.25;
+
+  task automatic check_first_profile();
+    logic [31:0] data;
+    real span_ns;
+    real reference;
+    real rms;
+    int first;
+
+    drain();
+    core_reset(40.0);
+    wait_core_ready();
+    write_register(FREQ_INIT, 32'h01FE_B851);
+    write_register(SSC_CFG, 32'(PROFILE_SEG_LEN));
+    write_register(CTRL, 32'hF);
+    wait_lines(16);
+    first = line[0] + 8;
+    ssc_start(first, 0.3, 128.0 * PROFILE_SEG_LEN);
+    wait_line(first);
+    span_ns = 128.0 * PROFILE_SEG_LEN * rx_period_ps / 1024.0 / 1000.0;
+    rms_start($realtime, span_ns / 6.0);
+    #(span_ns * 1.5);
+    read_register(STATUS, data);
+    if (data[8])
+      fail($sformatf("STATUS 0x%08h: a profile applies in span 1, so the bench has no raw TIE to compare with", data));
+    #(span_ns * 1.7 + 100.0);
+    rms_on = 0;
+    for (int bin = 12; bin < 19; bin++) begin
+      reference = rms_of(6 + bin % 6, 6 + bin % 6);
+      rms = rms_of(bin, bin);
+      $display("span %0d sixth %0d: corrected TIE %0.4f UI rms, span 1 %0.4f UI rms", bin / 6, bin % 6, rms, reference);
+      if (rms > PROFILE_WORSE * reference)
+        fail($sformatf("span %0d sixth %0d: corrected TIE %0.4f UI rms, raw TIE of span 1 %0.4f UI rms", bin / 6,
+                       bin % 6, rms, reference));
+    end
+    ssc_on = 0;
   endtask
 
   task automatic test_backpressure();
@@ -1508,6 +1686,27 @@ module ssca_tb;
       expect_register(lane_register(TIMEOUT, l), 32'h0);
     drain();
     check_counts("every lane reset");
+
+    // Every lane clock stops for a short while and starts again
+    clear_counters();
+    clear_tallies();
+    traffic(1, 85);
+    wait_lines(64);
+    settle_all(1);
+    for (int round = 0; round < 6; round++) begin
+      wait_lines(150 + $urandom_range(150, 0));
+      settle_all(0);
+      for (int l = 0; l < 4; l++)
+        rx_running[l] = 0;
+      #($urandom_range(750, 150));
+      for (int l = 0; l < 4; l++)
+        rx_running[l] = 1;
+      wait_lines(64);
+      settle_all(1);
+    end
+    wait_lines(200);
+    drain();
+    check_counts("every lane clock stopped six times");
   endtask
 
   // Minimum-length resets, their starts swept across a record's path through the lane FIFO
@@ -1899,6 +2098,35 @@ module ssca_tb;
     write_register(CTRL, 32'h1);
     expect_error(0, PROFILE + 16'h0400);
     write_register(CTRL, 32'h0);
+
+    // Two restarts back to back at nearly full and full lane load
+    write_register(CTRL, 32'hF);
+    wait_lines(32);
+    double_restarts(90);
+    double_restarts(100);
+  endtask
+
+  // The second write starts in the cycle in which the first completes. No edge may be refused.
+  task automatic double_restarts(int load);
+    logic [31:0] data;
+    bit error;
+
+    drain();
+    clear_counters();
+    clear_tallies();
+    settle_all(1);
+    traffic(1, load);
+    wait_lines(64);
+    for (int pair = 0; pair < 10; pair++) begin
+      write_register(CTRL, 32'h10F);
+      raw_access(1, CTRL, 32'h10F, 3'd2, 1, data, error);
+      if (error)
+        fail("second CTRL.RESTART write answered ERROR");
+      #($urandom_range(900, 600));
+    end
+    wait_lines(64);
+    drain();
+    check_counts($sformatf("restarts in pairs at %0d %% load", load));
   endtask
 
   // Loss of signal: records go on with no edge for more than 2^24 ticks
@@ -1933,6 +2161,43 @@ module ssca_tb;
     read_register(STATUS, data);
     if (data[7:4] != 0)
       fail($sformatf("STATUS 0x%08h shows a timeout", data));
+
+    // First joins low in the spread, every register at its reset value
+    drain();
+    core_reset(40.0);
+    wait_core_ready();
+    foreach (LOCK_PHASES[i])
+      check_lock(LOCK_PHASES[i]);
+  endtask
+
+  // The loop must lock on an SSC signal at the reset values' data rate from a first join at the
+  // given phase. Locked, the TIE is the jitter, about 0.011 UI rms, and unlocked it is spread
+  // evenly, 0.289 UI rms.
+  localparam real LOCK_PHASES [3] = '{0.38, 0.47, 0.55};
+  localparam int LOCK_FROM_US = 8;
+  localparam int LOCK_TO_US = 10;
+  localparam real LOCK_RMS_UI = 0.05;
+
+  task automatic check_lock(real phase);
+    real rms;
+    int first;
+
+    write_register(CTRL, 32'hF);
+    wait_lines(16);
+    first = line[0] + 8;
+    ssc_start(first, phase, 128.0 * 145408.0);
+    wait_line(first);
+    rms_start($realtime, 1000.0);
+    #(LOCK_TO_US * 1000.0 + 100.0);
+    rms_on = 0;
+    rms = rms_of(LOCK_FROM_US, LOCK_TO_US - 1);
+    $display("first join at SSC phase %0.2f: %0.4f UI rms from %0d to %0d us", phase, rms, LOCK_FROM_US, LOCK_TO_US);
+    if (rms > LOCK_RMS_UI)
+      fail($sformatf("loop not locked after a first join at SSC phase %0.2f: %0.4f UI rms from %0d to %0d us",
+                     phase, rms, LOCK_FROM_US, LOCK_TO_US));
+    write_register(CTRL, 32'h0);
+    ssc_on = 0;
+    drain();
   endtask
 
   // Main
