@@ -103,6 +103,7 @@ module ssca_tb;
   int cursor [4] = '{default: 0};
   bit traffic_on [4] = '{default: 0};
   int traffic_density [4] = '{default: 100};
+  bit places_spread = 0;
 
   // Line index and place of the last edge each lane sent in each window number
   int sent_index [4][4096];
@@ -311,6 +312,8 @@ module ssca_tb;
     if (!traffic_on[lane] || $urandom_range(99, 0) >= traffic_density[lane])
       return idle;
     place = 10'(lane * 256 + 120 + $urandom_range(15, 0));
+    if (places_spread)
+      place = 10'($urandom_range(1023, 0));
     return {1'b1, 1'(n ^ lane), window_of(lane, n), place};
   endfunction
 
@@ -1006,6 +1009,87 @@ module ssca_tb;
     write_register(CTRL, {28'h0, lanes});
   endtask
 
+  // Batches and tracking loop of the specification for edges from a restart on, while no profile
+  // applies. The edges lie in model_time, in order, and the TIE values go to model_tie.
+  localparam int MODEL_EDGES = 2048;
+  localparam longint TIME_MASK = 64'hFFFF_FFFF_FFFF;
+  localparam longint FREQ_MASK = 64'hFF_FFFF_FFFF;
+  localparam longint RAMP_MASK = 64'hFFFF_FFFF;
+  longint model_time [MODEL_EDGES];
+  logic [31:0] model_tie [MODEL_EDGES];
+  int model_batch [MODEL_EDGES];
+
+  task automatic model_loop(int edges, int slots, longint freq_init, longint kp, longint ki, longint kr,
+                            longint seg_len);
+    longint tref [8];
+    longint phase [8];
+    longint freq [8];
+    longint ramp [8];
+    longint origin;
+    longint batch_ticks;
+    longint off;
+    longint raw;
+    longint error_sum;
+    longint advance;
+    longint old_freq;
+    int batch;
+    int first;
+    int last;
+    int cut;
+    int old;
+    int previous;
+
+    batch_ticks = slots == 3 ? 2048 : 1024;
+    origin = 0;
+    batch = 0;
+    first = 0;
+    last = 0;
+    for (int i = 0; i <= edges; i++) begin
+      while (last > first && (i == edges || last - first == slots || model_time[i] - model_time[first] >= batch_ticks)) begin
+        old = batch % 8;
+        previous = (batch + 7) % 8;
+
+        // Restart batch, or a cut at the first edge of the next segment
+        if (batch == 0 || ((model_time[last - 1] - tref[old]) & TIME_MASK) >= 64'h100_0000) begin
+          origin = model_time[first];
+          for (int h = 0; h < 8; h++) begin
+            tref[h] = origin;
+            phase[h] = 0;
+            freq[h] = (freq_init << 8) & FREQ_MASK;
+            ramp[h] = 0;
+          end
+          cut = last;
+        end else begin
+          cut = first + 1;
+          while (cut < last && (model_time[cut] - origin) / seg_len == (model_time[first] - origin) / seg_len)
+            cut++;
+        end
+
+        // Phase detectors
+        error_sum = 0;
+        for (int k = first; k < cut; k++) begin
+          off = (model_time[k] - tref[old]) & TIME_MASK;
+          raw = longint'($signed(32'((phase[old] + off * (freq[old] >> 8)) & RAMP_MASK)));
+          error_sum += raw;
+          model_tie[k] = 32'(raw >>> 2);
+          model_batch[k] = batch;
+        end
+
+        // Loop filter and NCO
+        old_freq = freq[old];
+        advance = ((model_time[cut - 1] - tref[previous]) & TIME_MASK) * (old_freq >> 8);
+        phase[old] = (phase[previous] + advance - ((error_sum * kp) >>> 16)) & TIME_MASK;
+        freq[old] = (freq[previous] + longint'($signed(32'(ramp[previous]))) - ((error_sum * ki) >>> 24)) & FREQ_MASK;
+        ramp[old] = (ramp[previous] - ((error_sum * kr) >>> 32)) & RAMP_MASK;
+        tref[old] = model_time[cut - 1];
+        batch++;
+        first = cut;
+      end
+      if (i < edges)
+        last = i + 1;
+    end
+  endtask
+
   // Tests
   task automatic test_workload();
     case_start("workload");
@@ -1220,6 +1304,23 @@ module ssca_tb;
     case_start("gap");
     case_end();
     case_readback(1);
+  endtask
+
+  // Moves the lane clocks so that lane l samples each line offset_ps[l] after a common instant.
+  // The clocks can only be held back, so the instant moves later.
+  task automatic place_lanes(int offset_ps [4]);
+    int position [4];
+    int reference;
+
+    reference = 0;
+    for (int l = 0; l < 4; l++) begin
+      position[l] = 100 + (rx_period_ps * l + 2) / 4 + delay_ps[l] + stretch_ps[l];
+      if (position[l] - offset_ps[l] > reference)
+        reference = position[l] - offset_ps[l];
+    end
+    for (int l = 0; l < 4; l++)
+      stretch_ps[l] += reference + offset_ps[l] - position[l];
+    wait_lines(4);
   endtask
 
   // Lane offset
@@ -1707,6 +1808,119 @@ module ssca_tb;
     wait_lines(200);
     drain();
     check_counts("every lane clock stopped six times");
+
+    // Every lane leaves through LANE_EN in traffic
+    write_register(CTRL, 32'h0);
+    places_spread = 1;
+    read_register(ID, leave_registers[0]);
+    read_register(FREQ_INIT, leave_registers[1]);
+    read_register(KP, leave_registers[2]);
+    read_register(KI, leave_registers[3]);
+    read_register(KR, leave_registers[4]);
+    read_register(SSC_CFG, leave_registers[5]);
+    for (int l = 0; l < 4; l++) begin
+      read_register(lane_register(ACCEPTED, l), data);
+      leave_accepted[l] = int'(data);
+    end
+    for (int round = 0; round < 40; round++)
+      check_leave(round);
+    places_spread = 0;
+  endtask
+
+  // The lanes join with idle records, so the restart batch is the first with edges, and they leave
+  // by a write of 0 to LANE_EN after 12 to 32 windows. We rebuild the accepted edges from what each
+  // lane sent and its ACCEPTED count, batch them and run the loop as the specification does, and
+  // compare every TIE value. A batch closed before the edges of the last window emitted at the
+  // leave splits those edges from it, and the next batch then reads a later loop state, so its
+  // values differ from the model's.
+  // Lanes 0 and 1 carry an edge in every window at a random place, and the lane clocks are 0.3 of
+  // a period apart from a random phase. A batch then often straddles two windows, and the leave
+  // meets the emit of a window that lanes 0 and 1 have already delivered in about one round of six.
+  int leave_accepted [4];
+  logic [31:0] leave_registers [6];
+
+  task automatic check_leave(int round);
+    logic [31:0] data;
+    int accepted [4];
+    int taken [4];
+    int start_line;
+    int edges;
+    int values;
+    int order [4];
+    int found;
+    int mismatches;
+    int offsets [4];
+    int shift;
+    string where;
+
+    where = $sformatf("leave %0d", round);
+    traffic(0);
+    shift = $urandom_range(rx_period_ps - 1, 0);
+    for (int l = 0; l < 4; l++)
+      offsets[l] = shift + l * rx_period_ps * 3 / 10;
+    place_lanes(offsets);
+    write_register(CTRL, 32'hF);
+    wait_lines(8);
+    wait (quiet_cycles >= 40);
+
+    stream_from = values_since_reset;
+    restart_value_index = values_since_reset;
+    start_line = line[0];
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
+    wait_lines(12 + $urandom_range(20, 0));
+    write_register(CTRL, 32'h0);
+    wait_lines(4);
+    traffic(0);
+    edges = 0;
+    for (int l = 0; l < 4; l++) begin
+      read_register(lane_register(ACCEPTED, l), data);
+      accepted[l] = int'(data) - leave_accepted[l];
+      leave_accepted[l] = int'(data);
+      edges += accepted[l];
+      taken[l] = 0;
+    end
+    for (int i = 0; i < 2000 && values_since_reset - stream_from < edges; i++)
+      core_cycles(1);
+    wait (quiet_cycles >= 40);
+    values = values_since_reset - stream_from;
+    if (edges != values || edges > MODEL_EDGES) begin
+      fail($sformatf("%s: %0d TIE values for %0d accepted edges", where, values, edges));
+      return;
+    end
+
+    // Each lane's accepted edges are the first it sent, merged by window, place and lane
+    found = 0;
+    for (int n = start_line; n < line[0] && found < edges; n++) begin
+      for (int l = 0; l < 4; l++)
+        order[l] = l;
+      for (int a = 1; a < 4; a++)
+        for (int b = a; b > 0 && sent_place[order[b]][n & 4095] < sent_place[order[b - 1]][n & 4095]; b--)
+          {order[b], order[b - 1]} = {order[b - 1], order[b]};
+      for (int k = 0; k < 4; k++)
+        if (sent_index[order[k]][n & 4095] == n && taken[order[k]] < accepted[order[k]]) begin
+          model_time[found] = longint'(n) * 1024 + sent_place[order[k]][n & 4095];
+          taken[order[k]]++;
+          found++;
+        end
+    end
+    if (found != edges) begin
+      fail($sformatf("%s: %0d accepted edges, the lanes sent %0d", where, edges, found));
+      return;
+    end
+
+    model_loop(edges, int'(leave_registers[0][7:0]), longint'(leave_registers[1]), longint'(leave_registers[2]),
+               longint'(leave_registers[3]), longint'(leave_registers[4]), longint'(leave_registers[5][24:0]));
+    mismatches = 0;
+    for (int k = 0; k < edges; k++)
+      if (stream_mem[k] !== model_tie[k]) begin
+        mismatches++;
+        if (mismatches == 1)
+          fail($sformatf("%s: TIE value %0d of %0d (batch %0d, window %0d place %0d) is 0x%08h, the specification gives 0x%08h",
+                         where, k, edges, model_batch[k], model_time[k] / 1024, model_time[k] % 1024, stream_mem[k],
+                         model_tie[k]));
+      end
+    $display("%s: %0d edges in %0d batches, %0d TIE values differ", where, edges, model_batch[edges - 1] + 1, mismatches);
   endtask
 
   // Minimum-length resets, their starts swept across a record's path through the lane FIFO
