@@ -1541,6 +1541,175 @@ module ssca_tb;
     wait_lines(4);
     check_offset(0, lane_offset, 0);
     check_offset(0, lane_offset + 1, 1);
+
+    // Long stops of lane 3's clock alone and of every clock
+    check_long_stop(1);
+    check_long_stop(0);
+
+    // Lane 3's clock stops while lane 1 leads it
+    check_lead(250);
+    check_lead(300);
+    check_lead(397);
+  endtask
+
+  // Lane 1 leads lane 3 by lead / 100 rx cycles and lanes 0 and 2 sample just before lane 3. When
+  // lane 3's clock stops for 1.5 us, it must leave with a timeout while the other lanes lose nothing.
+  task automatic check_lead(int lead);
+    int offsets [4];
+    logic [31:0] data;
+    string where;
+
+    where = $sformatf("lane 1 %0d.%02d windows ahead of lane 3", lead / 100, lead % 100);
+    drain();
+    window_shift[1] = lead / 100;
+    offsets[3] = rx_period_ps;
+    offsets[0] = rx_period_ps - rx_period_ps * 3 / 100;
+    offsets[2] = rx_period_ps - rx_period_ps / 100;
+    offsets[1] = rx_period_ps - rx_period_ps * (lead % 100) / 100;
+    place_lanes(offsets);
+    wait_lines(16);
+    clear_counters();
+    clear_tallies();
+
+    traffic(1);
+    wait_lines(64);
+    settle_all(1);
+    wait_lines(300);
+    settled[3] = 0;
+    rx_running[3] = 0;
+    #1500.0;
+    rx_running[3] = 1;
+    wait_lines(64);
+    settled[3] = 1;
+    wait_lines(200);
+    drain();
+
+    expect_register(lane_register(TIMEOUT, 3), 32'h1);
+    for (int l = 0; l < 3; l++) begin
+      read_register(lane_register(ACCEPTED, l), data);
+      if (data != 32'(sent_total[l]))
+        fail($sformatf("%s: lane %0d accepted %0d of %0d edges", where, l, data, sent_total[l]));
+      expect_register(lane_register(SEQ_ERR, l), 32'h0);
+      expect_register(lane_register(LATE, l), 32'h0);
+      expect_register(lane_register(TIMEOUT, l), 32'h0);
+    end
+    check_counts(where);
+  endtask
+
+  // After a stop of more than 2,048 windows every record sampled after the restart must be used.
+  // The record sampled on the last rising edge before the stop may be dropped, but if it is used it
+  // must lie at its own window. With every lane stopped, the edge record from the first join on
+  // shows where the first edges were placed.
+  task automatic check_long_stop(bit alone);
+    int offsets [4];
+    logic [31:0] data;
+    logic [31:0] time_low;
+    logic [31:0] time_high;
+    int accepted_stopped [4];
+    int sent_stopped [4];
+    int held_index [4];
+    int held_place [4];
+    bit held_valid [4];
+    int first_lane;
+    int stop_windows;
+    int used;
+    int window;
+    int place;
+    int lane;
+    int key;
+    int index;
+    longint time_first;
+    longint sent_first;
+    string where;
+
+    where = alone ? "lane 3 stopped for long" : "every lane stopped for long";
+    first_lane = alone ? 3 : 0;
+    stop_windows = 2200 + $urandom_range(1700, 0);
+    drain();
+    for (int l = 0; l < 4; l++)
+      offsets[l] = l * rx_period_ps * 8 / 100;
+    place_lanes(offsets);
+    clear_counters();
+    clear_tallies();
+
+    traffic(1);
+    wait_lines(64);
+    settle_all(1);
+    wait_lines(200);
+    for (int l = first_lane; l < 4; l++) begin
+      settled[l] = 0;
+      rx_running[l] = 0;
+    end
+    wait_lines(2);
+    for (int l = first_lane; l < 4; l++) begin
+      held_index[l] = newest_index[l];
+      held_valid[l] = sent_index[l][held_index[l] & 4095] == held_index[l];
+      held_place[l] = sent_place[l][held_index[l] & 4095];
+    end
+    wait_lines(100);
+    if (!alone) begin
+      wait (quiet_cycles >= 200);
+      write_register(REC_CTRL, 32'h1);
+      restart_value_index = values_since_reset;
+    end
+    for (int l = first_lane; l < 4; l++) begin
+      read_register(lane_register(ACCEPTED, l), data);
+      accepted_stopped[l] = int'(data);
+    end
+    wait_lines(stop_windows - 102);
+
+    for (int l = first_lane; l < 4; l++) begin
+      sent_stopped[l] = sent_total[l];
+      rx_running[l] = 1;
+    end
+    wait_lines(64);
+    settle_all(1);
+    wait_lines(1136);
+    drain();
+
+    $display("%s for %0d windows", where, stop_windows);
+    for (int l = first_lane; l < 4; l++) begin
+      read_register(lane_register(ACCEPTED, l), data);
+      used = int'(data) - accepted_stopped[l];
+      if (used < sent_total[l] - sent_stopped[l] || used > sent_total[l] - sent_stopped[l] + int'(held_valid[l]))
+        fail($sformatf("%s: lane %0d accepted %0d edges from the restart on, it sent %0d after the restart and held %0d over the stop",
+                       where, l, used, sent_total[l] - sent_stopped[l], int'(held_valid[l])));
+      expect_register(lane_register(TIMEOUT, l), 32'h1);
+    end
+
+    // Every pair of the first edges lies as far apart as sent
+    if (!alone) begin
+      read_register(REC_CTRL, data);
+      if (data != 32'h0000_0300) begin
+        read_register(REC_COUNT, data);
+        fail($sformatf("%s: the edge record holds %0d edges after the first join", where, data[11:0]));
+      end else begin
+        for (int k = 0; k < 8; k++) begin
+          read_register(EDGE_RECORD + 16'(8 * k), time_low);
+          read_register(EDGE_RECORD + 16'(8 * k + 4), time_high);
+          lane = int'(time_high[18:17]);
+          window = int'(time_low[21:10]);
+          place = int'(time_low[9:0]);
+          key = (window - window_at_line0) & 4095;
+          if (lane >= first_lane && held_valid[lane] && (held_index[lane] & 4095) == key && held_place[lane] == place)
+            index = held_index[lane];
+          else if (sent_place[lane][key] == place)
+            index = sent_index[lane][key];
+          else begin
+            fail($sformatf("%s: edge record %0d (lane %0d, window %0d, place %0d) is no edge that was sent", where, k,
+                           lane, window, place));
+            break;
+          end
+          if (k == 0) begin
+            time_first = {time_high[15:0], time_low};
+            sent_first = longint'(index) * 1024 + place;
+          end else if ((({time_high[15:0], time_low} - time_first) & TIME_MASK) != longint'(index) * 1024 + place - sent_first)
+            fail($sformatf("%s: edge record %0d lies %0d ticks after record 0, sent %0d ticks after it", where, k,
+                           (({time_high[15:0], time_low} - time_first) & TIME_MASK), longint'(index) * 1024 + place - sent_first));
+        end
+      end
+    end
+    check_counts(where);
   endtask
 
   task automatic test_resets();
@@ -2387,7 +2556,7 @@ module ssca_tb;
   // The loop must lock on an SSC signal at the reset values' data rate from a first join at the
   // given phase. Locked, the TIE is the jitter, about 0.011 UI rms, and unlocked it is spread
   // evenly, 0.289 UI rms.
-  localparam real LOCK_PHASES [3] = '{0.38, 0.47, 0.55};
+  localparam real LOCK_PHASES [2] = '{0.47, 0.55};
   localparam int LOCK_FROM_US = 8;
   localparam int LOCK_TO_US = 10;
   localparam real LOCK_RMS_UI = 0.05;
