@@ -215,9 +215,7 @@ module ssca_tb;
     return 12'((window_at_line0 + n + window_shift[lane]) & 4095);
   endfunction
 
-  // SSC data signal. A UI is 128 ticks at the top of a triangular down-spread of 0.5 %, and
-  // each UI boundary carries a transition with probability 0.4. A window takes at most one
-  // transition a lane, four in all, and each has up to 2 ticks of jitter.
+  // SSC data signal
   bit ssc_on = 0;
   int ssc_first_line = 0;
   real ssc_phase = 0.0;
@@ -1612,6 +1610,7 @@ module ssca_tb;
     bit held_valid [4];
     int first_lane;
     int stop_windows;
+    int restart_line;
     int used;
     int window;
     int place;
@@ -1640,6 +1639,7 @@ module ssca_tb;
       settled[l] = 0;
       rx_running[l] = 0;
     end
+    restart_line = line[0] + stop_windows;
     wait_lines(2);
     for (int l = first_lane; l < 4; l++) begin
       held_index[l] = newest_index[l];
@@ -1656,7 +1656,7 @@ module ssca_tb;
       read_register(lane_register(ACCEPTED, l), data);
       accepted_stopped[l] = int'(data);
     end
-    wait_lines(stop_windows - 102);
+    wait_line(restart_line);
 
     for (int l = first_lane; l < 4; l++) begin
       sent_stopped[l] = sent_total[l];
@@ -1996,15 +1996,10 @@ module ssca_tb;
     places_spread = 0;
   endtask
 
-  // The lanes join with idle records, so the restart batch is the first with edges, and they leave
-  // by a write of 0 to LANE_EN after 12 to 32 windows. We rebuild the accepted edges from what each
-  // lane sent and its ACCEPTED count, batch them and run the loop as the specification does, and
-  // compare every TIE value. A batch closed before the edges of the last window emitted at the
-  // leave splits those edges from it, and the next batch then reads a later loop state, so its
-  // values differ from the model's.
-  // Lanes 0 and 1 carry an edge in every window at a random place, and the lane clocks are 0.3 of
-  // a period apart from a random phase. A batch then often straddles two windows, and the leave
-  // meets the emit of a window that lanes 0 and 1 have already delivered in about one round of six.
+  // Every TIE value from a first join to a leave of every lane through LANE_EN must be the batch
+  // model's. Only lanes 0 and 1 carry edges, with their clocks 0.3 of a period apart, so that a
+  // batch often spans two windows and the leave often meets the emit of a window that they have
+  // already delivered. About one round in six then shows a batch closed early.
   int leave_accepted [4];
   logic [31:0] leave_registers [6];
 
@@ -2553,9 +2548,7 @@ module ssca_tb;
       check_lock(LOCK_PHASES[i]);
   endtask
 
-  // The loop must lock on an SSC signal at the reset values' data rate from a first join at the
-  // given phase. Locked, the TIE is the jitter, about 0.011 UI rms, and unlocked it is spread
-  // evenly, 0.289 UI rms.
+  // Locked, the TIE is the jitter, about 0.011 UI rms. A loop that has slipped gives 0.289 UI rms.
   localparam real LOCK_PHASES [2] = '{0.47, 0.55};
   localparam int LOCK_FROM_US = 8;
   localparam int LOCK_TO_US = 10;
