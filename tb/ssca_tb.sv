@@ -2048,7 +2048,7 @@ module ssca_tb;
       core_cycles(1);
     wait (quiet_cycles >= 40);
     values = values_since_reset - stream_from;
-    if (edges != values || edges > MODEL_EDGES) begin
+    if (edges == 0 || edges != values || edges > MODEL_EDGES) begin
       fail($sformatf("%s: %0d TIE values for %0d accepted edges", where, values, edges));
       return;
     end
