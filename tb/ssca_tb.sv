@@ -51,7 +51,7 @@ module ssca_tb;
 
   // Run settings
   localparam string TEST_NAMES [12] = '{"workload", "capacity", "ssc", "backpressure", "pattern", "gap", "lanes", "resets", "reset_min", "records", "ahb", "signal_loss"};
-  localparam int TEST_LIMITS_NS [12] = '{80_000, 40_000, 200_000, 300_000, 40_000, 100_000, 100_000, 60_000, 100_000, 100_000, 40_000, 60_000};
+  localparam int TEST_LIMITS_NS [12] = '{80_000, 40_000, 300_000, 300_000, 40_000, 100_000, 200_000, 150_000, 100_000, 100_000, 80_000, 400_000};
 
   string test_name = "";
   int test_number = -1;
@@ -103,9 +103,15 @@ module ssca_tb;
   int cursor [4] = '{default: 0};
   bit traffic_on [4] = '{default: 0};
   int traffic_density [4] = '{default: 100};
+  bit places_spread = 0;
+
+  // Line index and place of the last edge each lane sent in each window number
+  int sent_index [4][4096];
+  int sent_place [4][4096];
 
   // A stretch lengthens the lane's next low phase once and so moves its clock for the rest of the run
   int stretch_ps [4] = '{default: 0};
+  int delay_ps [4] = '{default: 0};
 
   // A record whose window the lane has already sent repeats one that the merge has emitted, so it is late
   int window_shift [4] = '{default: 0};
@@ -209,6 +215,78 @@ module ssca_tb;
     return 12'((window_at_line0 + n + window_shift[lane]) & 4095);
   endfunction
 
+  // SSC data signal
+  bit ssc_on = 0;
+  int ssc_first_line = 0;
+  real ssc_phase = 0.0;
+  real ssc_period_ticks = 128.0 * 145408.0;
+  real ssc_boundary = 0.0;
+  longint ssc_pending = -1;
+  int ssc_generated = -1;
+  bit ssc_polarity = 0;
+  logic [23:0] ssc_records [16][4];
+
+  function automatic real ssc_ui(real ticks);
+    real phase;
+
+    phase = ssc_phase + ticks / ssc_period_ticks;
+    phase = phase - $floor(phase);
+    return 128.0 / (1.0 - 0.005 * (phase < 0.5 ? 2.0 * phase : 2.0 - 2.0 * phase));
+  endfunction
+
+  function automatic void ssc_generate(int g);
+    int count;
+    int lane;
+    longint window_end;
+
+    for (int l = 0; l < 4; l++)
+      ssc_records[g % 16][l] = {2'b00, window_of(l, ssc_first_line + g), 10'd0};
+    count = 0;
+    window_end = longint'(g + 1) * 1024;
+    forever begin
+      if (ssc_pending < 0) begin
+        ssc_boundary += ssc_ui(ssc_boundary);
+        if ($urandom_range(9, 0) < 4)
+          ssc_pending = longint'($floor(ssc_boundary)) + longint'(int'($urandom_range(4, 0)) - 2);
+      end else if (ssc_pending >= window_end) begin
+        break;
+      end else begin
+        if (count < 4) begin
+          lane = (g + count) % 4;
+          ssc_records[g % 16][lane] = {1'b1, ssc_polarity, window_of(lane, ssc_first_line + g),
+                                       10'(ssc_pending - longint'(g) * 1024)};
+          ssc_polarity ^= 1'b1;
+          count++;
+        end
+        ssc_pending = -1;
+      end
+    end
+  endfunction
+
+  function automatic logic [23:0] ssc_record(int lane, int n);
+    int g;
+
+    g = n - ssc_first_line;
+    if (g < 0)
+      return {2'b00, window_of(lane, n), 10'd0};
+    while (ssc_generated < g) begin
+      ssc_generated++;
+      ssc_generate(ssc_generated);
+    end
+    return ssc_records[g % 16][lane];
+  endfunction
+
+  // The signal starts at the given line with the given SSC phase, 0 being the top of the spread
+  task automatic ssc_start(int first, real phase, real period_ticks);
+    ssc_first_line = first;
+    ssc_phase = phase;
+    ssc_period_ticks = period_ticks;
+    ssc_boundary = 0.0;
+    ssc_pending = -1;
+    ssc_generated = -1;
+    ssc_on = 1;
+  endtask
+
   function automatic logic [23:0] record_for(int lane, int n);
     logic [23:0] idle;
     logic [23:0] listed;
@@ -227,9 +305,13 @@ module ssca_tb;
       end
       return idle;
     end
+    if (ssc_on)
+      return ssc_record(lane, n);
     if (!traffic_on[lane] || $urandom_range(99, 0) >= traffic_density[lane])
       return idle;
     place = 10'(lane * 256 + 120 + $urandom_range(15, 0));
+    if (places_spread)
+      place = 10'($urandom_range(1023, 0));
     return {1'b1, 1'(n ^ lane), window_of(lane, n), place};
   endfunction
 
@@ -254,6 +336,8 @@ module ssca_tb;
       int phase_ps;
       int low_ps;
 
+      for (int w = 0; w < 4096; w++)
+        sent_index[l][w] = -1_000_000_000;
       wait (clocks_on);
       phase_ps = 100 + (rx_period_ps * l + 2) / 4;
       line[l] = first_line - 1;
@@ -267,6 +351,8 @@ module ssca_tb;
             newest_index[l] = pending_index[l];
           if (pending_valid[l]) begin
             sent_total[l]++;
+            sent_index[l][pending_index[l] & 4095] = pending_index[l];
+            sent_place[l][pending_index[l] & 4095] = int'(rx_stamp[l][9:0]);
             if (pending_late[l])
               late_sent[l]++;
             else if (settled[l])
@@ -281,6 +367,7 @@ module ssca_tb;
         rx_clock[l] = 0;
         present(l, line[l] + 1);
         low_ps = rx_period_ps - rx_period_ps / 2 + stretch_ps[l];
+        delay_ps[l] += stretch_ps[l];
         stretch_ps[l] = 0;
         #(low_ps / 1000.0);
       end
@@ -346,11 +433,59 @@ module ssca_tb;
     .hresp(hresp)
   );
 
+  // TIE values from a marked one on, and the mean square of the values by arrival time
+  localparam int STREAM_VALUES = 4096;
+  localparam int RMS_BINS = 32;
+  logic [31:0] stream_mem [0:STREAM_VALUES-1];
+  int stream_from = 0;
+  bit rms_on = 0;
+  realtime rms_origin_ns = 0;
+  realtime rms_bin_ns = 1000.0;
+  real rms_sum [RMS_BINS];
+  int rms_count [RMS_BINS];
+
+  task automatic rms_start(realtime origin_ns, realtime bin_ns);
+    for (int i = 0; i < RMS_BINS; i++) begin
+      rms_sum[i] = 0.0;
+      rms_count[i] = 0;
+    end
+    rms_origin_ns = origin_ns;
+    rms_bin_ns = bin_ns;
+    rms_on = 1;
+  endtask
+
+  // RMS in UI over bins first to last
+  function automatic real rms_of(int first, int last);
+    real sum;
+    int count;
+
+    sum = 0.0;
+    count = 0;
+    for (int i = first; i <= last; i++) begin
+      sum += rms_sum[i];
+      count += rms_count[i];
+    end
+    return count == 0 ? 1.0 : $sqrt(sum / count);
+  endfunction
+
   // TIE stream
   task automatic take_value(logic [31:0] value);
     // The first edge of a restart batch has no offset from the new reference and no profile, so its value is 0
     if (values_since_reset == restart_value_index && value !== 32'h0)
       fail($sformatf("TIE value %0d opens a restart batch: expected 0, got 0x%08h", values_since_reset, value));
+    if (values_since_reset >= stream_from && values_since_reset - stream_from < STREAM_VALUES)
+      stream_mem[values_since_reset - stream_from] = value;
+    if (rms_on) begin
+      int bin;
+      real ui;
+
+      bin = int'($floor(($realtime - rms_origin_ns) / rms_bin_ns));
+      ui = real'($signed(value)) / 1073741824.0;
+      if (bin >= 0 && bin < RMS_BINS) begin
+        rms_sum[bin] += ui * ui;
+        rms_count[bin]++;
+      end
+    end
     values_since_reset++;
     if (!compare_values)
       return;
@@ -872,6 +1007,87 @@ module ssca_tb;
     write_register(CTRL, {28'h0, lanes});
   endtask
 
+  // Batches and tracking loop of the specification for edges from a restart on, while no profile
+  // applies. The edges lie in model_time, in order, and the TIE values go to model_tie.
+  localparam int MODEL_EDGES = 2048;
+  localparam longint TIME_MASK = 64'hFFFF_FFFF_FFFF;
+  localparam longint FREQ_MASK = 64'hFF_FFFF_FFFF;
+  localparam longint RAMP_MASK = 64'hFFFF_FFFF;
+  longint model_time [MODEL_EDGES];
+  logic [31:0] model_tie [MODEL_EDGES];
+  int model_batch [MODEL_EDGES];
+
+  task automatic model_loop(int edges, int slots, longint freq_init, longint kp, longint ki, longint kr,
+                            longint seg_len);
+    longint tref [8];
+    longint phase [8];
+    longint freq [8];
+    longint ramp [8];
+    longint origin;
+    longint batch_ticks;
+    longint off;
+    longint raw;
+    longint error_sum;
+    longint advance;
+    longint old_freq;
+    int batch;
+    int first;
+    int last;
+    int cut;
+    int old;
+    int previous;
+
+    batch_ticks = slots == 3 ? 2048 : 1024;
+    origin = 0;
+    batch = 0;
+    first = 0;
+    last = 0;
+    for (int i = 0; i <= edges; i++) begin
+      while (last > first && (i == edges || last - first == slots || model_time[i] - model_time[first] >= batch_ticks)) begin
+        old = batch % 8;
+        previous = (batch + 7) % 8;
+
+        // Restart batch, or a cut at the first edge of the next segment
+        if (batch == 0 || ((model_time[last - 1] - tref[old]) & TIME_MASK) >= 64'h100_0000) begin
+          origin = model_time[first];
+          for (int h = 0; h < 8; h++) begin
+            tref[h] = origin;
+            phase[h] = 0;
+            freq[h] = (freq_init << 8) & FREQ_MASK;
+            ramp[h] = 0;
+          end
+          cut = last;
+        end else begin
+          cut = first + 1;
+          while (cut < last && (model_time[cut] - origin) / seg_len == (model_time[first] - origin) / seg_len)
+            cut++;
+        end
+
+        // Phase detectors
+        error_sum = 0;
+        for (int k = first; k < cut; k++) begin
+          off = (model_time[k] - tref[old]) & TIME_MASK;
+          raw = longint'($signed(32'((phase[old] + off * (freq[old] >> 8)) & RAMP_MASK)));
+          error_sum += raw;
+          model_tie[k] = 32'(raw >>> 2);
+          model_batch[k] = batch;
+        end
+
+        // Loop filter and NCO
+        old_freq = freq[old];
+        advance = ((model_time[cut - 1] - tref[previous]) & TIME_MASK) * (old_freq >> 8);
+        phase[old] = (phase[previous] + advance - ((error_sum * kp) >>> 16)) & TIME_MASK;
+        freq[old] = (freq[previous] + longint'($signed(32'(ramp[previous]))) - ((error_sum * ki) >>> 24)) & FREQ_MASK;
+        ramp[old] = (ramp[previous] - ((error_sum * kr) >>> 32)) & RAMP_MASK;
+        tref[old] = model_time[cut - 1];
+        batch++;
+        first = cut;
+      end
+      if (i < edges)
+        last = i + 1;
+    end
+  endtask
+
   // Tests
   task automatic test_workload();
     case_start("workload");
@@ -1016,6 +1232,50 @@ module ssca_tb;
     expect_register(PROFILES, 32'h0);
     write_register(PROFILE_SKIPS, 32'hFFFF_FFFF);
     expect_register(PROFILE_SKIPS, 32'h0);
+
+    check_first_profile();
+  endtask
+
+  // The first profile after a first join must fit the modulation and not the loop's pull-in. We
+  // compare each sixth of a span's corrected TIE with the same sixth of span 1, where the loop is
+  // locked and no profile applies yet, so that its TIE is raw.
+  localparam int PROFILE_SEG_LEN = 65536;
+  localparam real PROFILE_WORSE = 1.25;
+
+  task automatic check_first_profile();
+    logic [31:0] data;
+    real span_ns;
+    real reference;
+    real rms;
+    int first;
+
+    drain();
+    core_reset(40.0);
+    wait_core_ready();
+    write_register(FREQ_INIT, 32'h01FE_B851);
+    write_register(SSC_CFG, 32'(PROFILE_SEG_LEN));
+    write_register(CTRL, 32'hF);
+    wait_lines(16);
+    first = line[0] + 8;
+    ssc_start(first, 0.3, 128.0 * PROFILE_SEG_LEN);
+    wait_line(first);
+    span_ns = 128.0 * PROFILE_SEG_LEN * rx_period_ps / 1024.0 / 1000.0;
+    rms_start($realtime, span_ns / 6.0);
+    #(span_ns * 1.5);
+    read_register(STATUS, data);
+    if (data[8])
+      fail($sformatf("STATUS 0x%08h: a profile applies in span 1, so the bench has no raw TIE to compare with", data));
+    #(span_ns * 1.7 + 100.0);
+    rms_on = 0;
+    for (int bin = 12; bin < 19; bin++) begin
+      reference = rms_of(6 + bin % 6, 6 + bin % 6);
+      rms = rms_of(bin, bin);
+      $display("span %0d sixth %0d: corrected TIE %0.4f UI rms, span 1 %0.4f UI rms", bin / 6, bin % 6, rms, reference);
+      if (rms > PROFILE_WORSE * reference)
+        fail($sformatf("span %0d sixth %0d: corrected TIE %0.4f UI rms, raw TIE of span 1 %0.4f UI rms", bin / 6,
+                       bin % 6, rms, reference));
+    end
+    ssc_on = 0;
   endtask
 
   task automatic test_backpressure();
@@ -1044,6 +1304,23 @@ module ssca_tb;
     case_start("gap");
     case_end();
     case_readback(1);
+  endtask
+
+  // Moves the lane clocks so that lane l samples each line offset_ps[l] after a common instant.
+  // The clocks can only be held back, so the instant moves later.
+  task automatic place_lanes(int offset_ps [4]);
+    int position [4];
+    int reference;
+
+    reference = 0;
+    for (int l = 0; l < 4; l++) begin
+      position[l] = 100 + (rx_period_ps * l + 2) / 4 + delay_ps[l] + stretch_ps[l];
+      if (position[l] - offset_ps[l] > reference)
+        reference = position[l] - offset_ps[l];
+    end
+    for (int l = 0; l < 4; l++)
+      stretch_ps[l] += reference + offset_ps[l] - position[l];
+    wait_lines(4);
   endtask
 
   // Lane offset
@@ -1264,6 +1541,177 @@ module ssca_tb;
     wait_lines(4);
     check_offset(0, lane_offset, 0);
     check_offset(0, lane_offset + 1, 1);
+
+    // Long stops of lane 3's clock alone and of every clock
+    check_long_stop(1);
+    check_long_stop(0);
+
+    // Lane 3's clock stops while lane 1 leads it
+    check_lead(250);
+    check_lead(300);
+    check_lead(397);
+  endtask
+
+  // Lane 1 leads lane 3 by lead / 100 rx cycles and lanes 0 and 2 sample just before lane 3. When
+  // lane 3's clock stops for 1.5 us, it must leave with a timeout while the other lanes lose nothing.
+  task automatic check_lead(int lead);
+    int offsets [4];
+    logic [31:0] data;
+    string where;
+
+    where = $sformatf("lane 1 %0d.%02d windows ahead of lane 3", lead / 100, lead % 100);
+    drain();
+    window_shift[1] = lead / 100;
+    offsets[3] = rx_period_ps;
+    offsets[0] = rx_period_ps - rx_period_ps * 3 / 100;
+    offsets[2] = rx_period_ps - rx_period_ps / 100;
+    offsets[1] = rx_period_ps - rx_period_ps * (lead % 100) / 100;
+    place_lanes(offsets);
+    wait_lines(16);
+    clear_counters();
+    clear_tallies();
+
+    traffic(1);
+    wait_lines(64);
+    settle_all(1);
+    wait_lines(300);
+    settled[3] = 0;
+    rx_running[3] = 0;
+    #1500.0;
+    rx_running[3] = 1;
+    wait_lines(64);
+    settled[3] = 1;
+    wait_lines(200);
+    drain();
+
+    expect_register(lane_register(TIMEOUT, 3), 32'h1);
+    for (int l = 0; l < 3; l++) begin
+      read_register(lane_register(ACCEPTED, l), data);
+      if (data != 32'(sent_total[l]))
+        fail($sformatf("%s: lane %0d accepted %0d of %0d edges", where, l, data, sent_total[l]));
+      expect_register(lane_register(SEQ_ERR, l), 32'h0);
+      expect_register(lane_register(LATE, l), 32'h0);
+      expect_register(lane_register(TIMEOUT, l), 32'h0);
+    end
+    check_counts(where);
+  endtask
+
+  // After a stop of more than 2,048 windows every record sampled after the restart must be used.
+  // The record sampled on the last rising edge before the stop may be dropped, but if it is used it
+  // must lie at its own window. With every lane stopped, the edge record from the first join on
+  // shows where the first edges were placed.
+  task automatic check_long_stop(bit alone);
+    int offsets [4];
+    logic [31:0] data;
+    logic [31:0] time_low;
+    logic [31:0] time_high;
+    int accepted_stopped [4];
+    int sent_stopped [4];
+    int held_index [4];
+    int held_place [4];
+    bit held_valid [4];
+    int first_lane;
+    int stop_windows;
+    int restart_line;
+    int used;
+    int window;
+    int place;
+    int lane;
+    int key;
+    int index;
+    longint time_first;
+    longint sent_first;
+    string where;
+
+    where = alone ? "lane 3 stopped for long" : "every lane stopped for long";
+    first_lane = alone ? 3 : 0;
+    stop_windows = 2200 + $urandom_range(1700, 0);
+    drain();
+    for (int l = 0; l < 4; l++)
+      offsets[l] = l * rx_period_ps * 8 / 100;
+    place_lanes(offsets);
+    clear_counters();
+    clear_tallies();
+
+    traffic(1);
+    wait_lines(64);
+    settle_all(1);
+    wait_lines(200);
+    for (int l = first_lane; l < 4; l++) begin
+      settled[l] = 0;
+      rx_running[l] = 0;
+    end
+    restart_line = line[0] + stop_windows;
+    wait_lines(2);
+    for (int l = first_lane; l < 4; l++) begin
+      held_index[l] = newest_index[l];
+      held_valid[l] = sent_index[l][held_index[l] & 4095] == held_index[l];
+      held_place[l] = sent_place[l][held_index[l] & 4095];
+    end
+    wait_lines(100);
+    if (!alone) begin
+      wait (quiet_cycles >= 200);
+      write_register(REC_CTRL, 32'h1);
+      restart_value_index = values_since_reset;
+    end
+    for (int l = first_lane; l < 4; l++) begin
+      read_register(lane_register(ACCEPTED, l), data);
+      accepted_stopped[l] = int'(data);
+    end
+    wait_line(restart_line);
+
+    for (int l = first_lane; l < 4; l++) begin
+      sent_stopped[l] = sent_total[l];
+      rx_running[l] = 1;
+    end
+    wait_lines(64);
+    settle_all(1);
+    wait_lines(1136);
+    drain();
+
+    $display("%s for %0d windows", where, stop_windows);
+    for (int l = first_lane; l < 4; l++) begin
+      read_register(lane_register(ACCEPTED, l), data);
+      used = int'(data) - accepted_stopped[l];
+      if (used < sent_total[l] - sent_stopped[l] || used > sent_total[l] - sent_stopped[l] + int'(held_valid[l]))
+        fail($sformatf("%s: lane %0d accepted %0d edges from the restart on, it sent %0d after the restart and held %0d over the stop",
+                       where, l, used, sent_total[l] - sent_stopped[l], int'(held_valid[l])));
+      expect_register(lane_register(TIMEOUT, l), 32'h1);
+    end
+
+    // Every pair of the first edges lies as far apart as sent
+    if (!alone) begin
+      read_register(REC_CTRL, data);
+      if (data != 32'h0000_0300) begin
+        read_register(REC_COUNT, data);
+        fail($sformatf("%s: the edge record holds %0d edges after the first join", where, data[11:0]));
+      end else begin
+        for (int k = 0; k < 8; k++) begin
+          read_register(EDGE_RECORD + 16'(8 * k), time_low);
+          read_register(EDGE_RECORD + 16'(8 * k + 4), time_high);
+          lane = int'(time_high[18:17]);
+          window = int'(time_low[21:10]);
+          place = int'(time_low[9:0]);
+          key = (window - window_at_line0) & 4095;
+          if (lane >= first_lane && held_valid[lane] && (held_index[lane] & 4095) == key && held_place[lane] == place)
+            index = held_index[lane];
+          else if (sent_place[lane][key] == place)
+            index = sent_index[lane][key];
+          else begin
+            fail($sformatf("%s: edge record %0d (lane %0d, window %0d, place %0d) is no edge that was sent", where, k,
+                           lane, window, place));
+            break;
+          end
+          if (k == 0) begin
+            time_first = {time_high[15:0], time_low};
+            sent_first = longint'(index) * 1024 + place;
+          end else if ((({time_high[15:0], time_low} - time_first) & TIME_MASK) != longint'(index) * 1024 + place - sent_first)
+            fail($sformatf("%s: edge record %0d lies %0d ticks after record 0, sent %0d ticks after it", where, k,
+                           (({time_high[15:0], time_low} - time_first) & TIME_MASK), longint'(index) * 1024 + place - sent_first));
+        end
+      end
+    end
+    check_counts(where);
   endtask
 
   task automatic test_resets();
@@ -1510,6 +1958,135 @@ module ssca_tb;
       expect_register(lane_register(TIMEOUT, l), 32'h0);
     drain();
     check_counts("every lane reset");
+
+    // Every lane clock stops for a short while and starts again
+    clear_counters();
+    clear_tallies();
+    traffic(1, 85);
+    wait_lines(64);
+    settle_all(1);
+    for (int round = 0; round < 6; round++) begin
+      wait_lines(150 + $urandom_range(150, 0));
+      settle_all(0);
+      for (int l = 0; l < 4; l++)
+        rx_running[l] = 0;
+      #($urandom_range(750, 150));
+      for (int l = 0; l < 4; l++)
+        rx_running[l] = 1;
+      wait_lines(64);
+      settle_all(1);
+    end
+    wait_lines(200);
+    drain();
+    check_counts("every lane clock stopped six times");
+
+    // Every lane leaves through LANE_EN in traffic
+    write_register(CTRL, 32'h0);
+    places_spread = 1;
+    read_register(ID, leave_registers[0]);
+    read_register(FREQ_INIT, leave_registers[1]);
+    read_register(KP, leave_registers[2]);
+    read_register(KI, leave_registers[3]);
+    read_register(KR, leave_registers[4]);
+    read_register(SSC_CFG, leave_registers[5]);
+    for (int l = 0; l < 4; l++) begin
+      read_register(lane_register(ACCEPTED, l), data);
+      leave_accepted[l] = int'(data);
+    end
+    for (int round = 0; round < 40; round++)
+      check_leave(round);
+    places_spread = 0;
+  endtask
+
+  // Every TIE value from a first join to a leave of every lane through LANE_EN must be the batch
+  // model's. Only lanes 0 and 1 carry edges, with their clocks 0.3 of a period apart, so that a
+  // batch often spans two windows and the leave often meets the emit of a window that they have
+  // already delivered. About one round in six then shows a batch closed early.
+  int leave_accepted [4];
+  logic [31:0] leave_registers [6];
+
+  task automatic check_leave(int round);
+    logic [31:0] data;
+    int accepted [4];
+    int taken [4];
+    int start_line;
+    int edges;
+    int values;
+    int order [4];
+    int found;
+    int mismatches;
+    int offsets [4];
+    int shift;
+    string where;
+
+    where = $sformatf("leave %0d", round);
+    traffic(0);
+    shift = $urandom_range(rx_period_ps - 1, 0);
+    for (int l = 0; l < 4; l++)
+      offsets[l] = shift + l * rx_period_ps * 3 / 10;
+    place_lanes(offsets);
+    write_register(CTRL, 32'hF);
+    wait_lines(8);
+    wait (quiet_cycles >= 40);
+
+    stream_from = values_since_reset;
+    restart_value_index = values_since_reset;
+    start_line = line[0];
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
+    wait_lines(12 + $urandom_range(20, 0));
+    write_register(CTRL, 32'h0);
+    wait_lines(4);
+    traffic(0);
+    edges = 0;
+    for (int l = 0; l < 4; l++) begin
+      read_register(lane_register(ACCEPTED, l), data);
+      accepted[l] = int'(data) - leave_accepted[l];
+      leave_accepted[l] = int'(data);
+      edges += accepted[l];
+      taken[l] = 0;
+    end
+    for (int i = 0; i < 2000 && values_since_reset - stream_from < edges; i++)
+      core_cycles(1);
+    wait (quiet_cycles >= 40);
+    values = values_since_reset - stream_from;
+    if (edges == 0 || edges != values || edges > MODEL_EDGES) begin
+      fail($sformatf("%s: %0d TIE values for %0d accepted edges", where, values, edges));
+      return;
+    end
+
+    // Each lane's accepted edges are the first it sent, merged by window, place and lane
+    found = 0;
+    for (int n = start_line; n < line[0] && found < edges; n++) begin
+      for (int l = 0; l < 4; l++)
+        order[l] = l;
+      for (int a = 1; a < 4; a++)
+        for (int b = a; b > 0 && sent_place[order[b]][n & 4095] < sent_place[order[b - 1]][n & 4095]; b--)
+          {order[b], order[b - 1]} = {order[b - 1], order[b]};
+      for (int k = 0; k < 4; k++)
+        if (sent_index[order[k]][n & 4095] == n && taken[order[k]] < accepted[order[k]]) begin
+          model_time[found] = longint'(n) * 1024 + sent_place[order[k]][n & 4095];
+          taken[order[k]]++;
+          found++;
+        end
+    end
+    if (found != edges) begin
+      fail($sformatf("%s: %0d accepted edges, the lanes sent %0d", where, edges, found));
+      return;
+    end
+
+    model_loop(edges, int'(leave_registers[0][7:0]), longint'(leave_registers[1]), longint'(leave_registers[2]),
+               longint'(leave_registers[3]), longint'(leave_registers[4]), longint'(leave_registers[5][24:0]));
+    mismatches = 0;
+    for (int k = 0; k < edges; k++)
+      if (stream_mem[k] !== model_tie[k]) begin
+        mismatches++;
+        if (mismatches == 1)
+          fail($sformatf("%s: TIE value %0d of %0d (batch %0d, window %0d place %0d) is 0x%08h, the specification gives 0x%08h",
+                         where, k, edges, model_batch[k], model_time[k] / 1024, model_time[k] % 1024, stream_mem[k],
+                         model_tie[k]));
+      end
+    $display("%s: %0d edges in %0d batches, %0d TIE values differ", where, edges, model_batch[edges - 1] + 1, mismatches);
   endtask
 
   // Minimum-length resets, their starts swept across a record's path through the lane FIFO
@@ -1901,6 +2478,35 @@ module ssca_tb;
     write_register(CTRL, 32'h1);
     expect_error(0, PROFILE + 16'h0400);
     write_register(CTRL, 32'h0);
+
+    // Two restarts back to back at nearly full and full lane load
+    write_register(CTRL, 32'hF);
+    wait_lines(32);
+    double_restarts(90);
+    double_restarts(100);
+  endtask
+
+  // The second write starts in the cycle in which the first completes. No edge may be refused.
+  task automatic double_restarts(int load);
+    logic [31:0] data;
+    bit error;
+
+    drain();
+    clear_counters();
+    clear_tallies();
+    settle_all(1);
+    traffic(1, load);
+    wait_lines(64);
+    for (int pair = 0; pair < 10; pair++) begin
+      write_register(CTRL, 32'h10F);
+      raw_access(1, CTRL, 32'h10F, 3'd2, 1, data, error);
+      if (error)
+        fail("second CTRL.RESTART write answered ERROR");
+      #($urandom_range(900, 600));
+    end
+    wait_lines(64);
+    drain();
+    check_counts($sformatf("restarts in pairs at %0d %% load", load));
   endtask
 
   // Loss of signal: records go on with no edge for more than 2^24 ticks
@@ -1935,6 +2541,41 @@ module ssca_tb;
     read_register(STATUS, data);
     if (data[7:4] != 0)
       fail($sformatf("STATUS 0x%08h shows a timeout", data));
+
+    // First joins low in the spread, every register at its reset value
+    drain();
+    core_reset(40.0);
+    wait_core_ready();
+    foreach (LOCK_PHASES[i])
+      check_lock(LOCK_PHASES[i]);
+  endtask
+
+  // Locked, the TIE is the jitter, about 0.011 UI rms. A loop that has slipped gives 0.289 UI rms.
+  localparam real LOCK_PHASES [2] = '{0.47, 0.55};
+  localparam int LOCK_FROM_US = 8;
+  localparam int LOCK_TO_US = 10;
+  localparam real LOCK_RMS_UI = 0.05;
+
+  task automatic check_lock(real phase);
+    real rms;
+    int first;
+
+    write_register(CTRL, 32'hF);
+    wait_lines(16);
+    first = line[0] + 8;
+    ssc_start(first, phase, 128.0 * 145408.0);
+    wait_line(first);
+    rms_start($realtime, 1000.0);
+    #(LOCK_TO_US * 1000.0 + 100.0);
+    rms_on = 0;
+    rms = rms_of(LOCK_FROM_US, LOCK_TO_US - 1);
+    $display("first join at SSC phase %0.2f: %0.4f UI rms from %0d to %0d us", phase, rms, LOCK_FROM_US, LOCK_TO_US);
+    if (rms > LOCK_RMS_UI)
+      fail($sformatf("loop not locked after a first join at SSC phase %0.2f: %0.4f UI rms from %0d to %0d us",
+                     phase, rms, LOCK_FROM_US, LOCK_TO_US));
+    write_register(CTRL, 32'h0);
+    ssc_on = 0;
+    drain();
   endtask
 
   // Main
