@@ -1826,7 +1826,7 @@ module ssca_tb;
     expect_register(REC_CTRL, 32'h0);
     expect_register(TIE_COUNT, 32'h0);
     expect_register(RESTARTS, 32'h0);
-    expect_register(FREQ_INIT, 32'h0200_0000);
+    expect_register(FREQ_INIT, 32'h01FE_B852);
     for (int l = 0; l < 4; l++)
       expect_register(lane_register(ACCEPTED, l), 32'h0);
 
@@ -2305,7 +2305,7 @@ module ssca_tb;
     expect_register(HSTATUS, 32'h1);
     expect_register(CTRL, 32'h0);
     expect_register(STATUS, 32'h0);
-    expect_register(FREQ_INIT, 32'h0200_0000);
+    expect_register(FREQ_INIT, 32'h01FE_B852);
     expect_register(KP, 32'h0000_0300);
     expect_register(KI, 32'h0000_0200);
     expect_register(KR, 32'h0000_0100);
