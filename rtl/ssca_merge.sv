@@ -40,8 +40,6 @@ module ssca_merge
   output logic [LANES-1:0]                    seq_err_inc
 );
 
-  localparam int WAIT_LIMIT = 6;
-
   logic [WINDOW_BITS-1:0] next_window;
   logic                   first_pending;
 
@@ -74,7 +72,7 @@ module ssca_merge
   logic [WINDOW_BITS-13:0] upper_plus_one;
   logic [WINDOW_BITS-1:0]  window_after;
 
-  logic [LANES-1:0][2:0]  wait_count;
+  logic [LANES-1:0]       was_empty;
   logic [LANES-1:0][11:0] last_window;
   logic [LANES-1:0]       sequence_known;
 
@@ -102,7 +100,7 @@ module ssca_merge
       late[l]          = window_offset[l][11];
       on_time[l]       = head_window[l] == next_window[11:0];
       usable[l]        = lane_en[l] && !lane_in_reset[l];
-      timing_out[l]    = joined[l] && !rd_valid[l] && wait_count[l] == 3'(WAIT_LIMIT - 1);
+      timing_out[l]    = joined[l] && !rd_valid[l] && was_empty[l];
       joining[l]       = !joined[l] && usable[l] && rd_valid[l];
       member[l]        = (joined[l] && usable[l] && !timing_out[l]) || (joining[l] && joined_any);
       take[l]          = member[l] && rd_valid[l] && on_time[l] && !taken[l];
@@ -233,12 +231,11 @@ module ssca_merge
   end
 
   // Waits and sequence
+  // At 600 MHz a running lane leaves its head empty for one cycle at most, so a
+  // second empty cycle means that its clock has stopped.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (rst || !joined[l] || rd_valid[l])
-        wait_count[l] <= '0;
-      else
-        wait_count[l] <= wait_count[l] + 1'b1;
+      was_empty[l] <= !rst && !lane_in_reset[l] && !rd_valid[l];
 
       if (rst || !(joined[l] || joining[l]))
         sequence_known[l] <= 1'b0;
@@ -254,6 +251,9 @@ module ssca_merge
     end
   end
 
+  // Counter increments
+  // The link of a lane in reset drops in the cycle its next record was due, which
+  // can be the lane's second empty cycle, so only a usable lane counts a timeout.
   always_ff @(posedge clk) begin
     if (rst) begin
       late_inc    <= '0;
@@ -262,7 +262,7 @@ module ssca_merge
     end else begin
       for (int l = 0; l < LANES; l++) begin
         late_inc[l]    <= rd_pop[l] && member[l] && late[l];
-        timeout_inc[l] <= timing_out[l];
+        timeout_inc[l] <= timing_out[l] && usable[l];
         seq_err_inc[l] <= rd_pop[l] && joined[l] && sequence_known[l]
                           && head_window[l] != last_window[l] + 12'd1;
       end
