@@ -4,9 +4,11 @@
 // emitted. A head of that window is popped and held at once, late heads are dropped,
 // and lanes that are not joined are drained. The window goes out as soon as every
 // joined lane has given its record or holds a later one, and when no lane has
-// anything for it the count moves straight on to the earliest head. The emitted
-// window's edges are ranked by place and lane in the next cycle, then offered to the
-// edge queue as a whole.
+// anything for it the count moves straight on to the earliest head. A lane whose
+// head stays empty for two cycles has stopped, and the record it sampled last is
+// then still in its pin flops, so the first record it delivers after the stop is
+// dropped. The emitted window's edges are ranked by place and lane in the next
+// cycle, then offered to the edge queue as a whole.
 module ssca_merge
   import ssca_pkg::*;
 (
@@ -48,8 +50,10 @@ module ssca_merge
   logic [LANES-1:0]       late;
   logic [LANES-1:0]       on_time;
   logic [LANES-1:0]       usable;
+  logic [LANES-1:0]       stopped;
   logic [LANES-1:0]       timing_out;
   logic [LANES-1:0]       joining;
+  logic [LANES-1:0]       rejoin;
   logic [LANES-1:0]       member;
   logic [LANES-1:0]       ready;
   logic [LANES-1:0]       take;
@@ -73,6 +77,7 @@ module ssca_merge
   logic [WINDOW_BITS-1:0]  window_after;
 
   logic [LANES-1:0]       was_empty;
+  logic [LANES-1:0]       stale;
   logic [LANES-1:0][11:0] last_window;
   logic [LANES-1:0]       sequence_known;
 
@@ -100,8 +105,10 @@ module ssca_merge
       late[l]          = window_offset[l][11];
       on_time[l]       = head_window[l] == next_window[11:0];
       usable[l]        = lane_en[l] && !lane_in_reset[l];
+      stopped[l]       = !lane_in_reset[l] && !rd_valid[l] && was_empty[l];
       timing_out[l]    = joined[l] && !rd_valid[l] && was_empty[l];
-      joining[l]       = !joined[l] && usable[l] && rd_valid[l];
+      joining[l]       = !joined[l] && usable[l] && rd_valid[l] && !stale[l];
+      rejoin[l]        = usable[l] && rd_valid[l] && stale[l] && joined_any;
       member[l]        = (joined[l] && usable[l] && !timing_out[l]) || (joining[l] && joined_any);
       take[l]          = member[l] && rd_valid[l] && on_time[l] && !taken[l];
       filled[l]        = taken[l] || take[l];
@@ -146,9 +153,8 @@ module ssca_merge
   end
 
   // Skip over empty windows
-  // When every joined lane is ahead, the count jumps to the earliest head. A first
-  // join after a stop of every lane can come from a record captured before the stop,
-  // and counting up one window a cycle from there would overflow every FIFO.
+  // When every joined lane is ahead, the count jumps to the earliest head, so that a
+  // skip in the sampler's window numbers costs one cycle and not one a window.
   always_comb begin
     earlier = '0;
     for (int i = 0; i < LANES; i++) begin
@@ -204,6 +210,9 @@ module ssca_merge
   end
 
   // Membership and window count
+  // A stale record is dropped without holding up its own cycle, because its lane has
+  // no record for the window emitted then. With other lanes joined, the lane joins
+  // in the next cycle, so that the merge waits for its first new record.
   always_ff @(posedge clk) begin
     if (rst) begin
       joined        <= '0;
@@ -214,8 +223,8 @@ module ssca_merge
       joined_any    <= 1'b1;
       first_pending <= 1'b1;
     end else begin
-      joined     <= member;
-      joined_any <= |member;
+      joined     <= member | rejoin;
+      joined_any <= |member || |rejoin;
       if (emit)
         first_pending <= 1'b0;
     end
@@ -230,14 +239,22 @@ module ssca_merge
       next_window <= window_after;
   end
 
-  // Waits and sequence
+  // Stops and sequence
   // At 600 MHz a running lane leaves its head empty for one cycle at most, so a
-  // second empty cycle means that its clock has stopped.
+  // second empty cycle means that its clock has stopped. The sequence is kept across
+  // a stop, and the first new record is checked against the dropped one.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       was_empty[l] <= !rst && !lane_in_reset[l] && !rd_valid[l];
 
-      if (rst || !(joined[l] || joining[l]))
+      if (rst || lane_in_reset[l])
+        stale[l] <= 1'b0;
+      else if (stopped[l])
+        stale[l] <= 1'b1;
+      else if (rd_valid[l])
+        stale[l] <= 1'b0;
+
+      if (rst || !usable[l])
         sequence_known[l] <= 1'b0;
       else if (rd_pop[l])
         sequence_known[l] <= 1'b1;
@@ -261,9 +278,9 @@ module ssca_merge
       seq_err_inc <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        late_inc[l]    <= rd_pop[l] && member[l] && late[l];
+        late_inc[l]    <= rd_pop[l] && ((member[l] && late[l]) || (usable[l] && stale[l]));
         timeout_inc[l] <= timing_out[l] && usable[l];
-        seq_err_inc[l] <= rd_pop[l] && joined[l] && sequence_known[l]
+        seq_err_inc[l] <= rd_pop[l] && (joined[l] || joining[l]) && sequence_known[l]
                           && head_window[l] != last_window[l] + 12'd1;
       end
     end
