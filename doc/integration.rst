@@ -182,7 +182,8 @@ same as in func.
 ``rx_clkN`` must run during a lane reset. A joined lane whose clock stops
 leaves the merge after a timeout (see the interface page), and a lane
 whose clock is not running yet can be held in reset or left disabled in
-``CTRL.LANE_EN``.
+``CTRL.LANE_EN``. A single period of ``rx_clkN`` longer than two
+``core_clk`` cycles (2.22 ns at 900 MHz) counts as a stop too.
 
 TIE stream and AHB-Lite
 -----------------------
@@ -476,10 +477,13 @@ Known limits
 ------------
 
 The lanes may run up to three windows apart, at any phase between their
-clocks. The bound follows from the 8-entry lane FIFO and the crossing
-latency (specification, section Merge and acceptance), for 600 MHz lanes
-and a 900 MHz core. The bench holds lane 0 three windows ahead for 128
-windows without losing a record, and four windows ahead it loses 13 of
+clocks, also while other lanes stop and run again. The bound follows
+from the 8-entry lane FIFO and the crossing latency (specification,
+section Merge and acceptance), for 600 MHz lanes and a 900 MHz core. A
+slower ``core_clk`` keeps it in steady running down to 750 MHz and
+across stops down to 840 MHz, but not across a restart. The bench
+holds lane 0 three windows ahead for 128 windows without losing a
+record, and four windows ahead it loses 13 of
 588, each counted in ``SEQ_ERR`` and with the output still in order
 (``test=lanes``). A lane that stays further ahead goes on losing about
 one record in ten windows.

@@ -131,15 +131,26 @@ enabled lane *joins* the merge when a record of it reaches the core.
 
 The core emits windows in order. For each window it waits until every
 joined lane has delivered its record for that window. A joined lane
-whose FIFO stays empty for 6 core cycles while the core waits for it
+whose FIFO stays empty for 2 core cycles while the core waits for it
 *leaves* the merge, its ``TIMEOUT`` counter counts one, and
-``STATUS.TIMED_OUT`` of that lane is set. Lanes that stop together leave
+``STATUS.TIMED_OUT`` of that lane is set. At 600 MHz this happens only
+when ``rx_clkN`` stops or one of its periods lasts longer than 2 core
+cycles. Lanes that stop together leave
 together, so a lane that runs on never loses a record. When every joined
 lane next holds a later window, the core moves straight to the earliest
 of them. A lane that has left joins again with its next
 record, once enabled and out of reset. A record that arrives for a window
 that the core has already emitted is *late*: it is dropped and counted
 in the lane's ``LATE`` counter.
+
+The record sampled on the last rising edge before ``rx_clkN`` stops
+reaches the core only after the clock runs again. Once a lane's FIFO has
+stayed empty for 2 core cycles, the core drops the next record of that
+lane, counts it in ``LATE`` if the lane is enabled and checks the record
+after it against its window for ``SEQ_ERR``. While other lanes are
+joined, the lane joins again in the next core cycle, so that the core
+waits for its first new record, and the dropped record never sets the
+window count.
 
 When no lane is joined, the first record to join sets the window count
 to ``{WINDOW_BASE, window}``, and the tracking loop restarts.

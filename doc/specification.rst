@@ -112,15 +112,54 @@ the rx period and ``Tc`` the core period, no record is lost while
 
     T + 5 Tc < (9 - d) T,   that is   d < 8 - 5 Tc / T
 
-With 600 MHz lanes and a 900 MHz core, ``d`` must stay below 4.67. Three
-windows therefore hold at any phase between the lanes' clocks, and four
-only while the leading clock is less than two thirds of a period early.
-Beyond that the leading lane finds its FIFO full and drops a record. The
-merge sees the lane skip a window, counts it in ``SEQ_ERR`` and emits the
-window without that lane's edge, so the order is kept, but records go on
-being dropped for as long as the lane stays that far ahead. The bound
-assumes that the merge keeps pace with the last lane, which holds for
-lanes slower than the core; we give no figure for lanes at the core's
+**Stops.** A running lane's records are written one rx cycle apart and
+pass the same synchronizer, so with ``T = 1.5 Tc`` they are loaded into
+the head register one or two core cycles apart. A lane that the merge
+waits for therefore has an empty head for one cycle at most, and a
+second empty cycle means that its clock has stopped. A joined lane then
+leaves the merge on a timeout (interface page, Lane states). This holds
+while every rx period stays below ``2 Tc``, which leaves 0.55 ns at 900
+MHz for jitter and synchronizer settling.
+
+The record that a lane samples on the last rising edge before its clock
+stops stays in the capture flops, and the FIFO writes it on the first
+rising edge after the clock runs again. The merge therefore marks every
+lane out of reset whose head stays empty for two cycles and drops the
+next record of that lane. The dropped record never makes a first join.
+While other lanes are joined, its lane joins again one core cycle after
+it, so that the merge waits for the lane's first new record but not on
+the window emitted in that cycle, for which the lane has no record.
+
+A stop delays the merge twice. When the last lane stops, its last edge
+samples ``w - 2`` and writes ``w - 3``, which the merge emits within four
+core cycles of that edge. The lane leaves in the second empty cycle after
+that, in which ``w - 2`` is emitted, and the leading lane takes ``w - 1``
+in the next, ``7 Tc`` after the edge. When a lane runs again while
+another lane lags it by part of a window, that lane's record of the
+window before the returning lane's first new record can arrive one cycle
+after the dropped record. The window then waits up to one more core cycle
+for the returning lane, which adds ``Tc`` to the steady case. No record is
+lost while
+
+::
+
+    7 Tc     < (9 - d) T,   that is   d < 9 - 7 Tc / T   (a lane stops)
+    T + 6 Tc < (9 - d) T,   that is   d < 8 - 6 Tc / T   (a lane runs again)
+
+With 600 MHz lanes and a 900 MHz core the three bounds are 4.67, 4.33 and
+4.0. Three windows therefore hold at any phase between the lanes' clocks,
+also while lanes stop and run again, and four only in steady running
+while the leading clock is less than two thirds of a period early. The
+last bound needs ``Tc <= 2T/3``, so 900 MHz is also the lowest core clock
+at which three windows hold across a restart. Across stops alone they
+hold down to 840 MHz, and in steady running down to 750 MHz.
+
+Beyond the bound the leading lane finds its FIFO full and drops a record.
+The merge sees the lane skip a window, counts it in ``SEQ_ERR`` and emits
+the window without that lane's edge, so the order is kept, but records go
+on being dropped for as long as the lane stays that far ahead. The bounds
+assume that the merge keeps pace with the last lane, which holds for
+lanes slower than the core. We give no figure for lanes at the core's
 rate.
 
 Batches
