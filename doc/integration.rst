@@ -48,8 +48,9 @@ Clocks
 
 The six clocks are asynchronous to each other, and the block needs no
 phase relation between them. ``core_clk`` comes from the clock generator
-at the SE corner and may run at 900 MHz at most and 833 MHz at least
-(see `Lowest core clock`_). Each ``rx_clkN`` is the forwarded clock of
+at the SE corner and must run at 900 MHz. Most promises hold down to
+833 MHz, but the lane offset across a restart needs the full rate (see
+`Lowest core clock`_). Each ``rx_clkN`` is the forwarded clock of
 its lane from the sampler die, and ``hclk`` is the fabric clock. In scan
 shift every clock runs at 100 MHz.
 
@@ -112,7 +113,7 @@ Several promises hold only while the core is fast enough against the
 lanes and ``hclk``. The table gives each one with its condition, for
 lanes at 600 MHz (period ``T`` = 1.666 ns), ``hclk`` at 250 MHz (``Th``
 = 4 ns) and a core period ``Tc``. The highest of the bounds is the
-lowest ``core_clk`` at which all of them hold, now 833 MHz.
+lowest ``core_clk`` at which all of them hold, 900 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +126,15 @@ lowest ``core_clk`` at which all of them hold, now 833 MHz.
        margin for batches closed early at segment boundaries and for the
        edge queue to drain after a restart
      - 833 MHz (measured)
-   * - Lanes up to three windows apart at any phase
+   * - Lanes up to three windows apart at any phase, in steady running
      - ``d < 8 - 5 Tc / T`` for every ``d`` below 4, so ``Tc <= 0.8 T``
      - 750 MHz
+   * - The same while another lane stops
+     - ``d < 9 - 7 Tc / T``, so ``Tc <= 5 T / 7``
+     - 840 MHz
+   * - The same while a stopped lane runs again
+     - ``d < 8 - 6 Tc / T``, so ``Tc <= 2 T / 3``
+     - 900 MHz
    * - No late acknowledge taken for a new request after ``hresetn``
      - ``22 Tc < 9 Th``
      - 611 MHz
@@ -143,9 +150,9 @@ The first bound is measured. Three edges a cycle match 2.4 G edges/s at
 800 MHz, and what lies above that is the margin for the batches closed
 early and for the drain after a restart. With every lane sending an edge
 in every window (case ``workload``), 820 MHz refused edges and 833 and
-850 MHz did not. The second follows from the lane
-offset bound of the specification (section Merge and acceptance), where
-``d`` is the lead of a lane in rx cycles.
+850 MHz did not. The three lane rows follow from the lane offset bounds
+of the specification (section Merge and acceptance), where ``d`` is the
+lead of a lane in rx cycles. The last of them has no margin at 900 MHz.
 
 The AHB bounds count cycles of the bridge. A core access holds
 ``hreadyout`` low for one ``hclk`` cycle while the request is raised, up
