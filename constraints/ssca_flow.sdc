@@ -6,6 +6,7 @@ set bus_period 4000
 source constraints/ssca_clocks.sdc
 
 set scan_budget 0
+set hold_waiver_by_clock 1
 source constraints/ssca_ports.sdc
 
 # Test controls
@@ -17,9 +18,10 @@ set_input_delay {*}$core_outside 0 [get_ports scan_en]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports "scan_en test_mode"]
 # test_mode is static in every mode, so it has no hold relation.
 set_false_path -hold -from [get_ports test_mode]
-# scan_en keeps its hold check, from the mean core_clk arrival as in shift. Shift hold has the same edge on both
-# sides, and so does the worst edge pair of these clocks, so the flow repairs the shift hold of scan_en at every
-# SE pin, on rx_clkN and hclk too, where ssca_ports.sdc waives hold at the D pins only.
+# scan_en keeps its hold check, from the mean core_clk arrival as in shift, so the flow repairs its shift hold at
+# the SE pins of core_clk flops. Into rx_clkN and hclk flops the flow waives hold by clock (ssca_ports.sdc), and
+# sign-off's shift mode checks it there. Those trees arrive about 170 ps before core_clk's, so the path has that
+# much hold margin before its own buffers.
 
 # Flow margins on two groups of endpoints, which sign-off's constraints don't carry
 # In run close, the extracted block read these paths worse than global routing had: hold into the SRAM data

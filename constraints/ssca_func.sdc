@@ -11,6 +11,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 set scan_budget ""
+set hold_waiver_by_clock 0
 source constraints/ssca_ports.sdc
 
 # Scan ports, on the clock of their chain

@@ -54,6 +54,22 @@ foreach lane {0 1 2 3} {
     set_false_path -hold -from [get_ports rx${lane}_rst_n]
 }
 
+# Hold waivers into rx_clkN and hclk
+# The sign-off modes waive hold at the D pins alone, where the crossings end, so that scan_en keeps its hold check
+# at the SE pins. The flow names the clock instead (hold_waiver_by_clock), because its floorplan step replaces every
+# flop by a scan flop, which empties an exception that names the old pins and so would waive hold from core_clk
+# everywhere.
+proc crossing_hold_targets {clock} {
+    if {$::hold_waiver_by_clock} {
+        return [get_clocks $clock]
+    }
+    set pins [get_pins -of_objects [all_registers -clock $clock -cells] -filter "name == D"]
+    if {![llength $pins]} {
+        error "no register D pin on $clock to waive hold at"
+    }
+    return $pins
+}
+
 # Lane FIFO crossings
 foreach lane {0 1 2 3} {
     # Write pointer (Gray), reset flag and FIFO words into core_clk within one core period. A word is written a
@@ -68,8 +84,7 @@ foreach lane {0 1 2 3} {
     # Asynchronous clocks have no hold relation at the D pins, where the crossings end and the synchronizers absorb
     # the metastability. The SE pins keep their hold check: scan_en is timed on core_clk, and in shift, where every
     # clock is the tester's, its hold into the lane's flops is real.
-    set lane_data [get_pins -of_objects [all_registers -clock rx_clk$lane -cells] -filter "name == D"]
-    set_false_path -hold -from [get_clocks core_clk] -to $lane_data
+    set_false_path -hold -from [get_clocks core_clk] -to [crossing_hold_targets rx_clk$lane]
 }
 
 # AHB bridge crossings
@@ -82,8 +97,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # Acknowledge, core-ready flag and held read data into hclk, bounded like the request.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # Hold is waived at the D pins alone, as for the lanes, so that scan_en keeps its shift hold check at the SE pins.
-set bus_data [get_pins -of_objects [all_registers -clock hclk -cells] -filter "name == D"]
-set_false_path -hold -from [get_clocks core_clk] -to $bus_data
+set_false_path -hold -from [get_clocks core_clk] -to [crossing_hold_targets hclk]
 
 # Scan ports, on the clock of each chain: 0 to 3 on the lanes, 4 on hclk, 5 to 15 on core_clk. A mode that
 # times them sets scan_budget, the time outside the block. The mean arrival is found once a clock, because each

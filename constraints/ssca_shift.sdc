@@ -9,6 +9,7 @@ source constraints/ssca_clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 
 set scan_budget 4000
+set hold_waiver_by_clock 0
 source constraints/ssca_ports.sdc
 
 # Scan enable, timed on core_clk, which clocks eleven of the sixteen chains

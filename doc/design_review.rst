@@ -260,3 +260,132 @@ none of them changed it.
        all 12 runs at SLOTS = 5; it is not applied while the RTL is frozen.
      - ``tests/slots/run_slots.py``: SLOTS 3 and 4, 12 of 12 pass;
        SLOTS 5, 1 of 12
+
+Revision after layout
+---------------------
+
+Simulation of the laid-out RTL against the specification found the
+cases below, each legal input. One RTL revision mends them all, and each
+has a bench check that fails on the earlier RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - E1
+     - Lane 1 sampling 2.5 to 3 windows ahead of lane 3 lost one or two
+       records when lane 3's clock stopped, because the merge waited six
+       core cycles before lane 3 left.
+     - high
+     - A joined lane leaves on its second empty core cycle. Lane offset
+       bounds for a stop and a restart (specification, Merge and
+       acceptance).
+     - ``test=lanes`` (leads of 2.5, 3.0 and 3.97 windows, lane 3 stopped
+       1.5 us)
+   * - E2
+     - The record sampled on the last rx edge before a stop entered the
+       FIFO after the restart with its old window. After more than 2,047
+       windows it was placed 4,096 windows off, blocked its lane or set
+       the window count of a first join, and most later records were
+       lost as late.
+     - high
+     - The first record after a lane's head has stayed empty for two
+       cycles is dropped and counted as late.
+     - ``test=lanes`` (lane 3 alone and all four lanes stopped 2,200 to
+       3,900 windows)
+   * - E3
+     - After every rx clock stopped and ran again, the restart batch came
+       from the held records, and the segment division that followed
+       stalled batch issue long enough to refuse a window.
+     - medium
+     - E2, a radix-8 division of at most 6 cycles, no settle cycles.
+     - ``test=resets`` (six stops of all lanes, no refusal)
+   * - E4
+     - Two ``CTRL.RESTART`` writes back to back refused a window at
+       SLOTS = 3, because each restart held batch issue for about nine
+       cycles.
+     - medium
+     - A restart batch enters at once; the batches ahead of it lose
+       their loop updates, which nothing reads.
+     - ``test=ahb`` (ten pairs of restarts at 90% and 100% load)
+   * - E5
+     - When every lane left, the open batch was closed one cycle before
+       the edges of the last emitted window reached the edge queue.
+     - medium
+     - The queue's joined flag stays up one cycle longer.
+     - ``test=resets`` (40 leaves through ``LANE_EN``, TIE values against
+       the specification's batches)
+   * - E6
+     - With every register at its reset value, a restart at SSC phases
+       0.38 to 0.55 of a 0.5% down-spread never locked.
+     - high
+     - ``FREQ_INIT`` resets to the centre of the spread; the pull-in
+       range is derived (specification, Tracking loop).
+     - ``test=signal_loss`` (first joins at phases 0.47 and 0.55)
+   * - E7
+     - The first profile after a restart was fitted over the loop's
+       pull-in and made the corrected TIE up to four times worse than
+       the raw TIE.
+     - medium
+     - The span of a restart is not fitted; the first profile comes
+       from span 1.
+     - ``test=ssc`` (each sixth of span 2 against span 1)
+   * - E8
+     - In shift, hold of ``scan_en`` into the flops of ``rx_clkN`` and
+       ``hclk`` was waived with the crossings.
+     - medium
+     - Hold is waived at the crossings' D pins alone in the sign-off
+       modes.
+     - Sign-off ``slack``, mode shift, at FF
+
+Review of the revision
+----------------------
+
+A reader who had no part in the revision worked cases through the
+revised documents and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - W1
+     - A lane sampling 0.9 of a window after the others lost its first
+       new record after a stop as late (``LATE`` 2 instead of 1), in 26
+       of 31 core phases, because the windows emitted before it joined
+       again were gone.
+     - medium
+     - Not mendable for a lane that lags: the core cannot wait for a lane
+       before it shows a record. The interface (Lane states) gives the
+       loss, at most the lag plus one window.
+     - A merge-level simulation of the reader's; not in the bench
+   * - W2
+     - The integration notes allowed ``core_clk`` down to 833 MHz, while
+       the lane offset across a restart needs 900 MHz. At 833 MHz a lane
+       3.8 windows ahead lost records in 2 of 51 runs.
+     - medium
+     - The lowest core clock is 900 MHz, with no margin in that case.
+     - The same simulation at 833 and 900 MHz
+   * - W3
+     - The interface page said both that the record that joins after a
+       timeout is not compared for ``SEQ_ERR`` and that it is compared
+       with the dropped record.
+     - low
+     - Text: it is compared with the dropped record.
+     - ``test=lanes`` (``SEQ_ERR`` 1 after a stop)
+   * - W4
+     - An edge gap of nearly a span delays the span's first batch, so the
+       estimator can still be busy at the next span end and the profile
+       applies a span late.
+     - low
+     - Text: the promise holds for a first batch at the start of a span.
+     - Not in the bench

@@ -139,7 +139,8 @@ lowest ``core_clk`` at which all of them hold, 900 MHz.
      - ``22 Tc < 9 Th``
      - 611 MHz
    * - Profile of span ``sigma`` applied in span ``sigma + 2``
-     - 4,362 ``Tc`` within the shortest span, 2^23 ticks (13.7 us)
+     - 4,362 ``Tc`` within the shortest span, 2^23 ticks (13.7 us),
+       from a first batch at the start of the span
      - 320 MHz
    * - 4 to 20 wait states on every core access
      - ``3 + ceil(3 Tc / Th) + ceil(10 Tc / Th) <= 20``, and

@@ -115,8 +115,10 @@ edges a window.
 
 While a lane is joined, a record whose window number is not the
 previous record's plus one is counted in the lane's ``SEQ_ERR`` counter
-and is still used. The record with which a lane joins (after a reset, an
-enable or a timeout) is not compared with any earlier record.
+and is still used. The record with which a lane joins after a reset or
+an enable is not compared with any earlier record. After a stop, the
+record that follows the dropped one (Lane states) is compared with the
+dropped record.
 
 The block extends each window number to a 38-bit window count and each
 edge time to 48 bits. Edges leave the block as TIE values in time order.
@@ -152,9 +154,13 @@ reaches the core only after the clock runs again. Once a lane's FIFO has
 stayed empty for 2 core cycles, the core drops the next record of that
 lane, counts it in ``LATE`` if the lane is enabled and checks the record
 after it against its window for ``SEQ_ERR``. While other lanes are
-joined, the lane joins again in the next core cycle, so that the core
-waits for its first new record, and the dropped record never sets the
-window count.
+joined, the lane joins again in the next core cycle, and the dropped
+record never sets the window count. The core then waits for the lane's
+first new record, unless it has already emitted that record's window.
+That happens when the lane samples each window later than the joined
+lanes by more than about half a window: the lane then loses, as late
+records, the windows that the core emitted before it joined again, at
+most its lag plus one window.
 
 When no lane is joined, the first record to join sets the window count
 to ``{WINDOW_BASE, window}``, and the tracking loop restarts. A ``LANE_EN``

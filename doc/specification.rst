@@ -299,8 +299,10 @@ it finishes.
 The estimator is busy for 4,329 core cycles, or 4,362 for the first
 profile after a restart, when it also divides for ``floor(2^40 / L)``.
 The count depends neither on ``L`` nor on the traffic. At 900 MHz that
-is 4.8 us, well inside the shortest span (2^23 ticks, 13.7 us), so a
-span end finds the estimator busy only after a stall of the batches.
+is 4.8 us, well inside the shortest span (2^23 ticks, 13.7 us). The
+estimator starts at the first batch of a span, so the next span end
+finds it busy only when that batch came late, after a stall of the
+batches or a gap in the edges of nearly a whole span.
 
 The first span end after a restart is the exception. Span 0 holds the
 loop's pull-in, which a fit would put into the segments near segment 0
