@@ -1980,8 +1980,9 @@ module ssca_tb;
     drain();
     check_counts("every lane clock stopped six times");
 
-    // Every lane leaves through LANE_EN in traffic
+    // Every lane leaves through LANE_EN in traffic, with segments short enough to cut batches
     write_register(CTRL, 32'h0);
+    write_register(SSC_CFG, {1'b0, 3'd3, 3'b0, 25'd8192});
     places_spread = 1;
     read_register(ID, leave_registers[0]);
     read_register(FREQ_INIT, leave_registers[1]);
@@ -2025,6 +2026,10 @@ module ssca_tb;
     for (int l = 0; l < 4; l++)
       offsets[l] = shift + l * rx_period_ps * 3 / 10;
     place_lanes(offsets);
+
+    // Every other first join lies some 4,000 windows behind the last, while the edge queue still
+    // holds edges of the round before
+    write_register(WINDOW_BASE, 32'(1 - round % 2));
     write_register(CTRL, 32'hF);
     wait_lines(8);
     wait (quiet_cycles >= 40);
