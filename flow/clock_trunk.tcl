@@ -217,6 +217,7 @@ lappend upper_nets $tap_net $gate_tap_net
 # same load. The tap drives the four quadrant buffers, each about 100 um away, itself: run close had a level of
 # halves between them, whose buffer cost 25 ps of insertion for 4 ps of wire saved.
 set quadrant_nets {}
+set register_regions {}
 set side 0
 foreach half [ssca_clock::bisect $registers] {
     set quadrant 0
@@ -233,6 +234,7 @@ foreach half [ssca_clock::bisect $registers] {
                 set region_name ${name}_region_$region
                 set region_net [ssca_clock::buffer $region_name BUFx16f_ASAP7_75t_SL $x $y $quadrant_net]
                 lappend upper_nets $region_net
+                lappend register_regions [list $x $y $region_net]
                 set twig 0
                 foreach twig_half [ssca_clock::bisect $sixteenth] {
                     foreach twig_sinks [ssca_clock::bisect $twig_half] {
@@ -252,9 +254,11 @@ foreach half [ssca_clock::bisect $registers] {
 }
 
 # SRAM clock pins
-# Pins that face each other across a pin channel share a buffer in the channel, hung on the nearest quadrant
-# net and sized so that the SRAMs take the clock about 15 ps ahead of the registers. That halves the hold
-# buffering at the SRAM inputs and stays well inside the skew limit.
+# Pins that face each other across a pin channel share a buffer in the channel, hung on the nearest region net.
+# With placement parasitics the SRAMs then take the clock about 12 ps after the mean register, and the routed
+# wires bring them about 24 ps earlier, so that they end up a little ahead of the registers. Hung on the
+# quadrant nets, as up to run r11, they reached the routed block 84 ps before the latest register, over the
+# 80 ps limit.
 set pin_groups {}
 foreach iterm $macro_pins {
     set pin_box [$iterm getBBox]
@@ -285,11 +289,9 @@ foreach group $pin_groups {
     # Each SRAM clock pin is about 25 fF. With BUFx12f on four register-file pins, run base's placement gave
     # 81 ps of slew, over the 60 ps that sign-off allows at TT.
     set cell [expr {[llength $pins] > 2 ? "BUFx24_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
-    # A small buffer ahead of it holds the SRAMs about 15 ps later. Without it, close2's placed tree clocked
-    # them 242 to 258 ps after the clock pin, 16 to 32 ps ahead of the earliest register, and the spread
-    # from the first SRAM to the last register was 70 ps of the 80 allowed before routing.
+    # A small buffer ahead of it keeps the region net's load light.
     set delay_net [ssca_clock::buffer core_macro_delay_$index BUFx4f_ASAP7_75t_SL $x $y \
-        [ssca_clock::nearest $quadrant_nets $x $y]]
+        [ssca_clock::nearest $register_regions $x $y]]
     set net [ssca_clock::buffer core_macro_$index $cell $x $y $delay_net]
     foreach iterm $pins {
         $iterm connect $net
