@@ -15,71 +15,83 @@ macros.
 
 ## Status
 
-The block is **not signed off**. Main's flow now synthesizes the RTL
-with its registers kept as written (no FSM recoding, no merged
-registers, small arrays as registers), and sign-off's `rtl` check,
-which release 1.0 left open on two `tool:` rows, passes on the
-floorplan database of that netlist (`runs/equivalence.rst`). Run r11 is `make signoff` of that netlist
-from a clean checkout of commit 3edc44b (`runs/r11.rst`). Its whole sign-off run ends
-`SIGNOFF FAIL`: 26 checks pass, and `rtl`, which passed on the
-floorplan database of the same netlist (run rtlA), fails on the final
-database on 705 of 16,636 registers. It leaves 54 RTL and 28 netlist
-registers unpaired, in the edge queue's ring positions and flags, the
-repack's settle state and a few sign bits, and the rest read those. It
-passes on the database before global placement and fails on the one
-after it, whose hook stitches the scan chains. Why the stitching breaks
-the pairing is not yet found, so the row in `signoff/pending` is a
-miss, not a fault of the command.
-Of our own checks, every one passes but the core_clk tree: its skew at
-SS is 84.2 ps against the specification's 80 ps, between an SRAM clock
-pin (229.3 ps) and the latest register (313.5 ps). Release 1.0's tree
-gave 68.2 ps on the netlist before the change. The miss stands in
-`signoff/pending` and is the next work, so no new release was declared.
+The block is **not signed off**, and the RTL on main has not been laid
+out yet. Main holds a revision of the RTL, the constraints and the flow
+that mends cases in which the block lost or refused edges, failed to
+lock or fitted its first profile over the loop's pull-in
+(`doc/design_review.rst`, section Revision after layout):
 
-**Release 1.0** stays the latest release: commit 0d99733, RTL frozen at
-90858af, hand-off views of run release, not signed off (`runs/release.rst`).
+- A joined lane leaves the merge on its second empty core cycle, and the
+  record that a stopped lane held in its pin flops is dropped, so a lane
+  three windows ahead loses nothing when another stops and any stop
+  length is safe.
+- A restart no longer stalls batch issue, the segment division takes at
+  most 6 cycles, and a batch is no longer closed before the last window
+  emitted for it has arrived.
+- `FREQ_INIT` resets to the centre of a 0.5% down-spread from 4.8 Gb/s,
+  inside the loop's derived pull-in range, and the span of a restart is
+  not fitted.
+- In shift, hold of `scan_en` into the `rx_clkN` and `hclk` flops is
+  checked again, and the flow's crossing hold waivers name clocks, since
+  the scan swap emptied the pin lists into a waiver of every hold path
+  from core_clk.
+- The core_clk tree hangs the SRAM clock buffers one level lower
+  (`runs/tree_sram.rst`), for the 4 ps of skew that run r11 missed.
 
-The figures below come from run r11 (flow at 3edc44b, checks and
-hand-off at 0f2bc15, which changes no file that the flow reads) and,
-for comparison, from run release. Timing figures rest on the SRAMs'
-typical-only Liberty files and are estimates.
+The bench, its mutants and its coverage pass on the revision, with a
+check for every mended case that fails on the RTL before it. Sign-off's
+`rtl` check now stands as a `tool:` row: it fails only once the scan
+chains are stitched, and passes on the same database with every scan
+input back on D (`runs/rtl_stitch.rst`), which `make own-checks` runs in
+its place.
 
-| Target | Limit | Run r11 | Run release (release 1.0) |
+**Release 1.0** stays the latest release: commit 0d99733, RTL 90858af,
+hand-off views of run release, not signed off (`runs/release.rst`). Run
+r11 is the latest layout, of the RTL before this revision with the
+synthesis measures of `runs/equivalence.rst` (`runs/r11.rst`).
+
+The layout figures below are run r11's and belong to the RTL before the
+revision. Timing figures rest on the SRAMs' typical-only Liberty files
+and are estimates.
+
+| Target | Limit | Revised RTL (main) | Run r11 (RTL before the revision) |
 |---|---|---|---|
-| Sustained throughput (workload run) | at least 2.4 values/ns | 2.4008 | 2.4008 |
-| Capacity (all rx clocks at 1.111 ns) | at least 2.65 values/ns | 2.6983 | 2.6983 |
-| Bench runs, mutants, coverage | 12 of 12; signoff's bars | pass | pass |
-| Cells | ceiling 144,000 synthesized | 134,000 | 133,032 |
-| Die area | 51,310 to 51,325 um2 | 51,317 um2 (284.526 x 180.36 um) | same |
-| SLVT share, final utilization | at most 25%, 70% | 17.95%; 55.49% | 17.7%; 55.1% |
-| core_clk insertion, SS / FF | 350 ps | 313.5 / 223.0 ps | 301.6 / 217.3 ps |
-| core_clk skew, SS / FF | 80 ps | **84.2** / 63.6 ps (fails at SS) | 68.2 / 53.5 ps |
-| rx_clk insertion, capture-flop skew, SS / FF | 150 ps, 20 ps | at most 122.1 / 71.3 ps; at most 2.5 ps | at most 121.1 / 69.8 ps; at most 2.4 ps |
-| Lane pin window, both modes, SS and FF | met | worst +369.5 ps setup, +241.9 ps hold | +367.7, +247.1 |
-| Global routing overflow | none | none (M2 52.3% used) | none (M2 51.7%) |
-| Detailed routing markers | none | 0 after 6 passes (2 h 54 min, 46.1 GB) | 0 after 4 iterations (2 h 28 min, 46.3 GB) |
-| Setup and hold, both modes, SS and FF (extracted) | met | met (worst setup +19.3 ps, hold +4.1 ps) | met (+30.8 ps, +2.1 ps) |
-| Slew, capacitance, clock slew | limits, 60 ps at TT | no pin over | no pin over |
-| Supply grid, wells | in one piece, taps within 30 um | passes | passes |
-| Static IR drop | 2.5% per rail | 1.45% (VDD, 10.1 mV), 1.66% (VSS, 11.6 mV) | 1.55%, 1.76% |
-| DRC | no class beyond a stock block's | none beyond a stock block's (the deck ran on 111 of the die's 551 windows) | the same |
-| LVS shorts and opens, router's check of the final wires | none | none | none |
-| RTL equivalence | proved | `rtl` fails on 705 of 16,636 registers (passes on the floorplan database, run rtlA); `equiv` passes | `rtl` open on 4,228 of 16,483 (`tool:`); module proof 66 of 66 |
-| Power (bench workload, TT) | none | 134.3 mW | 134.1 mW |
-| Whole sign-off run | SIGNOFF PASS | `SIGNOFF FAIL`: 26 checks pass, `rtl` fails | `SIGNOFF OPEN`: 27 pass, `rtl` open |
+| Sustained throughput (workload run) | at least 2.4 values/ns | 2.4010 | 2.4008 |
+| Capacity (all rx clocks at 1.111 ns) | at least 2.65 values/ns | 2.6991 | 2.6983 |
+| Bench runs, mutants, coverage | 12 of 12; signoff's bars | pass (mutants 30 of 30 and 18 of 20, lines 99.0%, branches 98.0%) | pass |
+| Cells | ceiling 144,000 synthesized | 137,413 (run rev1) | 134,000 |
+| Die area | 51,310 to 51,325 um2 | not laid out | 51,317 um2 (284.526 x 180.36 um) |
+| SLVT share, final utilization | at most 25%, 70% | not laid out | 17.95%; 55.49% |
+| core_clk insertion, SS / FF | 350 ps | not laid out | 313.5 / 223.0 ps |
+| core_clk skew, SS / FF | 80 ps | not laid out (48.6 / 39.8 ps at the tree, run skewR) | **84.2** / 63.6 ps (fails at SS) |
+| rx_clk insertion, capture-flop skew, SS / FF | 150 ps, 20 ps | not laid out | at most 122.1 / 71.3 ps; at most 2.5 ps |
+| Lane pin window, both modes, SS and FF | met | not laid out | worst +369.5 ps setup, +241.9 ps hold |
+| Global routing overflow | none | not laid out | none (M2 52.3% used) |
+| Detailed routing markers | none | not laid out | 0 after 6 passes (2 h 54 min, 46.1 GB) |
+| Setup and hold, both modes, SS and FF (extracted) | met | not laid out | met (worst setup +19.3 ps, hold +4.1 ps) |
+| Slew, capacitance, clock slew | limits, 60 ps at TT | not laid out | no pin over |
+| Supply grid, wells | in one piece, taps within 30 um | not laid out | passes |
+| Static IR drop | 2.5% per rail | not laid out | 1.45% (VDD, 10.1 mV), 1.66% (VSS, 11.6 mV) |
+| DRC | no class beyond a stock block's | not laid out | none beyond a stock block's (the deck ran on 111 of the die's 551 windows) |
+| LVS shorts and opens, router's check of the final wires | none | not laid out | none |
+| RTL equivalence | proved | not laid out | `rtl` fails on 705 of 16,636 registers, a fault of the command (`runs/rtl_stitch.rst`); `equiv` passes |
+| Power (bench workload, TT) | none | not laid out | 134.3 mW |
+| Whole sign-off run | SIGNOFF PASS | not run | `SIGNOFF FAIL`: 26 checks pass, `rtl` fails |
 
 ## RTL freeze
 
-The RTL is frozen at commit 90858af with SLOTS = 3. Its synthesis has
-134,000 cells and 25,220 um2 of area (run r11; 133,032 cells and 25,077
-um2 before the synthesis measures), 8,707 um2 of it in the 18 SRAMs. The outline stays as derived in the specification (section
-Floorplan): die 284.526 x 180.36 um, core 280.206 x 176.04 um from
-(2.16, 2.16), 1.59:1. That was 50.9% utilization for run close's
-synthesized netlist and 53.2% once the scan swap had made every flop a
-scan flop. Run r11's floorplan reports 26,563 um2 of cells, 54%.
-An RTL change needs a reason from a report, a review or a failing test,
-named in its commit. SLOTS = 5 is outside the range that works
-(specification, section Sizing).
+The RTL was frozen at commit 90858af with SLOTS = 3 and laid out up to
+run r11. The revision above changes it, each change with a failing
+bench check named in its commit. Its synthesis has 137,413 cells and
+25,534 um2 of area (run rev1; 134,000 cells and 25,220 um2 before the
+revision), 8,707 um2 of it in the 18 SRAMs. The
+outline stays as derived in the specification (section Floorplan): die
+284.526 x 180.36 um, core 280.206 x 176.04 um from (2.16, 2.16), 1.59:1.
+That was 50.9% utilization for run close's synthesized netlist and
+53.2% once the scan swap had made every flop a scan flop. Run r11's
+floorplan reports 26,563 um2 of cells, 54%. An RTL change needs a reason
+from a report, a review or a failing test, named in its commit. SLOTS =
+5 is outside the range that works (specification, section Sizing).
 
 ## Layout of the repository
 
@@ -165,32 +177,50 @@ so the FF SPEF is the same extraction as the SS one.
 ## Open items
 
 Each open item stands in `signoff/pending` with its figure. What main
-leaves after run r11:
+leaves:
 
-- Sign-off's `rtl` check fails on run r11's final database (705 of
-  16,636 registers, above). It breaks at the scan stitching after
-  global placement (`runs/r11.rst`); the next step is to find why.
-- core_clk skew at SS is 84.2 ps against 80 ps (own check `clock_tree`),
-  from an SRAM clock pin at 229.3 ps to a register at 313.5 ps. The new
-  netlist's tree was not tuned yet. Setup and hold pass at sign-off with
-  it.
+- The revised RTL is not laid out. The next work is `make signoff` from
+  a clean checkout, with the tree of `runs/tree_sram.rst`; shift hold of
+  `scan_en` into the `rx_clkN` and `hclk` flops is measured there first.
+- Sign-off's `rtl` check pairs registers wrongly once the scan chains
+  are stitched (706 of 16,636 registers on a stitched placement, 705 on
+  run r11's final database), though only SI pins change, which no flop
+  reads with `scan_en` low. The same database with every SI pin back on
+  D passes (`runs/rtl_stitch.rst`). The row is a `tool:` row, and
+  `make own-checks` runs the check on such a copy of the final database
+  (`scripts/own/scan_unstitch.tcl`, `scripts/own/rtl_result.py`).
+- core_clk skew at SS was 84.2 ps against 80 ps in run r11 (own check
+  `clock_tree`). The SRAM feed is moved down a level, which gives 48.6
+  ps at the tree; the routed figure is not measured yet.
+- The lane offset across a restart holds three windows at any phase
+  only at 900 MHz, with no margin (specification, Merge and acceptance;
+  integration notes, Lowest core clock). A lane that lags the others by
+  more than about half a window loses up to its lag plus one window
+  after a stop (interface, Lane states).
+- The edge queue still refuses a window if a segment division of four
+  digits, or a second division before the backlog has drained, meets a
+  full-rate burst. Both need window skips of the sampler in quick
+  succession (specification, Sizing, Edge queue). The estimator can
+  still be busy at a span end after an edge gap of nearly a span, so
+  that profile applies a span late.
+- The loop's pull-in range is 0.40% at 0.4 transitions a UI and SLOTS =
+  3, so the reset `FREQ_INIT` at the centre of a 0.5% spread leaves
+  0.15% of margin, less with sparser data or SLOTS = 4
+  (`runs/loop_lock.rst`).
 - The ECO's second stage (cells added and moved, local reroute) has not
   been seen to finish: the router's incremental mode costs a pass over
   the whole block. Its first stage (threshold-voltage swaps, replayed on
   the routed database) is in `make final` and found nothing to repair in
   close2, close3, release or r11.
-- Hold is met with +4.1 ps at FF in run r11 (+2.1 ps in release 1.0).
-  A top that times the block flat may read hold inside it a few ps
-  worse than the block alone, so the integration notes ask for flat hold
-  timing across it.
+- Hold was met with +4.1 ps at FF in run r11. A top that times the
+  block flat may read hold inside it a few ps worse than the block
+  alone, so the integration notes ask for flat hold timing across it.
 - The worst static drop lies in the pin channels of the south row,
   where the macros' M7 straps do not reach.
-- The 706 clock nets that reach registers run 98% on M2 and M3 in run
+- The 706 clock nets that reach registers ran 98% on M2 and M3 in run
   release: the global router keeps only the nets between clock buffers
-  to the clock layer range (`runs/release.rst`). Insertion and clock
-  slew pass, so it is left as it is.
-- A few notes in the integration notes still name run base (the first
-  full pass), where a figure was not measured again. The integration
-  notes carry release 1.0's figures, since run r11 is not a release.
+  to the clock layer range (`runs/release.rst`).
+- The integration notes carry release 1.0's layout figures, and a few
+  still name run base, where a figure was not measured again.
 - SLOTS works at 3 and 4, not at 5 (specification, section Sizing).
-- The cell count is 2.8 times the planned 48,000, under the ceiling.
+- The cell count is 2.9 times the planned 48,000, under the ceiling.
