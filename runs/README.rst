@@ -332,3 +332,23 @@ stage says otherwise.
      - 0 after 6 passes; none beyond a stock block's at sign-off
      - 18,666 (sign-off cell area)
      - r11.rst
+   * - stitch (``rtl`` check against the scan stitching)
+     - 90858af, 3
+     - placement of the netlist of 4ab5ccb; ``signoff run --only rtl`` on the databases before and after the stitching, and on the stitched one with SI back on D
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 134,000 cells
+     - rtl_stitch.rst
+   * - skewQ, skewR (SRAM clock feed)
+     - revision before the lane stop mends, 3
+     - tree and its repair on one placement
+     - +0.032 (skewA's repair)
+     - 
+     - 6,111 / 6,904 buffers
+     - 
+     - 
+     - 137,748 cells
+     - tree_sram.rst
