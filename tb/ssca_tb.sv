@@ -1552,11 +1552,40 @@ module ssca_tb;
     check_lead(397);
   endtask
 
+  // A lane that ran again after a stop
+  // Its record held over the stop is dropped and counted in LATE, and its first new record is
+  // checked against it, so SEQ_ERR counts one. A lane that lags the others by more than half a
+  // window also loses the windows emitted before it joined again, as late records.
+  task automatic check_restarted_lane(string where, int lane, int accepted_stopped, int sent_stopped,
+                                      int losses_allowed);
+    logic [31:0] data;
+    int used;
+    int sent;
+
+    read_register(lane_register(ACCEPTED, lane), data);
+    used = int'(data) - accepted_stopped;
+    sent = sent_total[lane] - sent_stopped;
+    if (used > sent || used < sent - losses_allowed)
+      fail($sformatf("%s: lane %0d accepted %0d edges from the restart on, it sent %0d after the restart and may lose %0d",
+                     where, lane, used, sent, losses_allowed));
+    read_register(lane_register(LATE, lane), data);
+    if (used <= sent && data != 32'(1 + sent - used))
+      fail($sformatf("%s: lane %0d has LATE %0d, expected %0d for the held record and %0d edges lost", where, lane,
+                     data, 1 + sent - used, sent - used));
+    expect_register(lane_register(TIMEOUT, lane), 32'h1);
+    expect_register(lane_register(SEQ_ERR, lane), 32'h1);
+    $display("%s: lane %0d lost %0d of %0d edges after the restart", where, lane, sent - used, sent);
+  endtask
+
   // Lane 1 leads lane 3 by lead / 100 rx cycles and lanes 0 and 2 sample just before lane 3. When
   // lane 3's clock stops for 1.5 us, it must leave with a timeout while the other lanes lose nothing.
+  // Lane 3 lags no lane, so it loses only the record held over the stop.
   task automatic check_lead(int lead);
     int offsets [4];
     logic [31:0] data;
+    int accepted_stopped;
+    int sent_stopped;
+    realtime stop_ns;
     string where;
 
     where = $sformatf("lane 1 %0d.%02d windows ahead of lane 3", lead / 100, lead % 100);
@@ -1577,14 +1606,19 @@ module ssca_tb;
     wait_lines(300);
     settled[3] = 0;
     rx_running[3] = 0;
-    #1500.0;
+    stop_ns = $realtime;
+    #500.0;
+    read_register(lane_register(ACCEPTED, 3), data);
+    accepted_stopped = int'(data);
+    #(stop_ns + 1500.0 - $realtime);
+    sent_stopped = sent_total[3];
     rx_running[3] = 1;
     wait_lines(64);
     settled[3] = 1;
     wait_lines(200);
     drain();
 
-    expect_register(lane_register(TIMEOUT, 3), 32'h1);
+    check_restarted_lane(where, 3, accepted_stopped, sent_stopped, 0);
     for (int l = 0; l < 3; l++) begin
       read_register(lane_register(ACCEPTED, l), data);
       if (data != 32'(sent_total[l]))
@@ -1596,10 +1630,9 @@ module ssca_tb;
     check_counts(where);
   endtask
 
-  // After a stop of more than 2,048 windows every record sampled after the restart must be used.
-  // The record sampled on the last rising edge before the stop may be dropped, but if it is used it
-  // must lie at its own window. With every lane stopped, the edge record from the first join on
-  // shows where the first edges were placed.
+  // After a stop of more than 2,048 windows every record sampled after the restart must be used,
+  // and the record sampled on the last rising edge before the stop must be dropped. With every lane
+  // stopped, the edge record from the first join on shows where the first edges were placed.
   task automatic check_long_stop(bit alone);
     int offsets [4];
     logic [31:0] data;
@@ -1613,7 +1646,6 @@ module ssca_tb;
     int first_lane;
     int stop_windows;
     int restart_line;
-    int used;
     int window;
     int place;
     int lane;
@@ -1651,6 +1683,7 @@ module ssca_tb;
     wait_lines(100);
     if (!alone) begin
       wait (quiet_cycles >= 200);
+      write_register(WINDOW_BASE, 32'h015A_5A5A);
       write_register(REC_CTRL, 32'h1);
       restart_value_index = values_since_reset;
     end
@@ -1670,14 +1703,16 @@ module ssca_tb;
     drain();
 
     $display("%s for %0d windows", where, stop_windows);
-    for (int l = first_lane; l < 4; l++) begin
+    for (int l = 0; l < first_lane; l++) begin
       read_register(lane_register(ACCEPTED, l), data);
-      used = int'(data) - accepted_stopped[l];
-      if (used < sent_total[l] - sent_stopped[l] || used > sent_total[l] - sent_stopped[l] + int'(held_valid[l]))
-        fail($sformatf("%s: lane %0d accepted %0d edges from the restart on, it sent %0d after the restart and held %0d over the stop",
-                       where, l, used, sent_total[l] - sent_stopped[l], int'(held_valid[l])));
-      expect_register(lane_register(TIMEOUT, l), 32'h1);
+      if (data != 32'(sent_total[l]))
+        fail($sformatf("%s: lane %0d accepted %0d of %0d edges", where, l, data, sent_total[l]));
+      expect_register(lane_register(SEQ_ERR, l), 32'h0);
+      expect_register(lane_register(LATE, l), 32'h0);
+      expect_register(lane_register(TIMEOUT, l), 32'h0);
     end
+    for (int l = first_lane; l < 4; l++)
+      check_restarted_lane(where, l, accepted_stopped[l], sent_stopped[l], 0);
 
     // Every pair of the first edges lies as far apart as sent
     if (!alone) begin
@@ -1693,11 +1728,13 @@ module ssca_tb;
           window = int'(time_low[21:10]);
           place = int'(time_low[9:0]);
           key = (window - window_at_line0) & 4095;
-          if (lane >= first_lane && held_valid[lane] && (held_index[lane] & 4095) == key && held_place[lane] == place)
-            index = held_index[lane];
-          else if (sent_place[lane][key] == place)
+          if (held_valid[lane] && (held_index[lane] & 4095) == key && held_place[lane] == place) begin
+            fail($sformatf("%s: edge record %0d (lane %0d, window %0d, place %0d) is the record held over the stop",
+                           where, k, lane, window, place));
+            break;
+          end else if (sent_place[lane][key] == place) begin
             index = sent_index[lane][key];
-          else begin
+          end else begin
             fail($sformatf("%s: edge record %0d (lane %0d, window %0d, place %0d) is no edge that was sent", where, k,
                            lane, window, place));
             break;
@@ -1705,6 +1742,9 @@ module ssca_tb;
           if (k == 0) begin
             time_first = {time_high[15:0], time_low};
             sent_first = longint'(index) * 1024 + place;
+            if ({time_high[15:0], time_low[31:22]} != 26'h15A_5A5A)
+              fail($sformatf("%s: edge record 0 has time 0x%04h_%08h, expected window base 0x15a5a5a", where,
+                             time_high[15:0], time_low));
           end else if ((({time_high[15:0], time_low} - time_first) & TIME_MASK) != longint'(index) * 1024 + place - sent_first)
             fail($sformatf("%s: edge record %0d lies %0d ticks after record 0, sent %0d ticks after it", where, k,
                            (({time_high[15:0], time_low} - time_first) & TIME_MASK), longint'(index) * 1024 + place - sent_first));
