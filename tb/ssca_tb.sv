@@ -1545,11 +1545,120 @@ module ssca_tb;
     // Long stops of lane 3's clock alone and of every clock
     check_long_stop(1);
     check_long_stop(0);
+    check_lag(90);
+    check_lag(250);
 
     // Lane 3's clock stops while lane 1 leads it
     check_lead(250);
     check_lead(300);
     check_lead(397);
+  endtask
+
+  // Lane 3 samples each window lag / 100 windows after lanes 0 to 2 and its clock stops for 2,200
+  // to 3,900 windows. From about half a window of lag on, the windows that the merge emitted before
+  // lane 3 joined again are lost as late records, at most lag + 1 windows of them. The edge record
+  // over the restart shows where every edge was placed.
+  task automatic check_lag(int lag);
+    localparam int ENTRIES = 160;
+    int offsets [4];
+    logic [31:0] data;
+    logic [31:0] time_low;
+    logic [21:0] window_first;
+    int accepted_stopped;
+    int sent_stopped;
+    int held_index;
+    int stop_windows;
+    int restart_line;
+    int index_first;
+    int restarted_entries;
+    int window;
+    int place;
+    int lane;
+    int index;
+    string where;
+
+    where = $sformatf("lane 3 %0d.%02d windows behind, stopped for long", lag / 100, lag % 100);
+    stop_windows = 2200 + $urandom_range(1700, 0);
+    drain();
+    window_shift[3] = -(lag / 100);
+    offsets = '{0, 0, 0, rx_period_ps * (lag % 100) / 100};
+    place_lanes(offsets);
+    wait_lines(16);
+    clear_counters();
+    clear_tallies();
+
+    traffic(1);
+    wait_lines(64);
+    settle_all(1);
+    wait_lines(200);
+    settled[3] = 0;
+    rx_running[3] = 0;
+    restart_line = line[0] + stop_windows;
+    wait_lines(2);
+    held_index = newest_index[3];
+    wait_lines(100);
+    read_register(lane_register(ACCEPTED, 3), data);
+    accepted_stopped = int'(data);
+    wait_line(restart_line - 24);
+    write_register(REC_CTRL, 32'h1);
+    wait_line(restart_line);
+    sent_stopped = sent_total[3];
+    rx_running[3] = 1;
+    wait_lines(64);
+    settled[3] = 1;
+    wait_lines(500);
+    drain();
+
+    $display("%s for %0d windows", where, stop_windows);
+    check_restarted_lane(where, 3, accepted_stopped, sent_stopped, (lag + 100) / 100);
+    for (int l = 0; l < 3; l++) begin
+      read_register(lane_register(ACCEPTED, l), data);
+      if (data != 32'(sent_total[l]))
+        fail($sformatf("%s: lane %0d accepted %0d of %0d edges", where, l, data, sent_total[l]));
+      expect_register(lane_register(SEQ_ERR, l), 32'h0);
+      expect_register(lane_register(LATE, l), 32'h0);
+      expect_register(lane_register(TIMEOUT, l), 32'h0);
+    end
+
+    // Every edge recorded over the restart lies at the window it was sent in
+    read_register(REC_CTRL, data);
+    if (data != 32'h0000_0300) begin
+      read_register(REC_COUNT, data);
+      fail($sformatf("%s: the edge record holds only %0d edges", where, data[11:0]));
+    end else begin
+      restarted_entries = 0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        read_register(EDGE_RECORD + 16'(8 * k), time_low);
+        place = int'(time_low[9:0]);
+        lane = place / 256;
+        window = int'(time_low[21:10]);
+        index = sent_index[lane][(window - window_at_line0) & 4095];
+        if (sent_place[lane][(window - window_at_line0) & 4095] != place) begin
+          fail($sformatf("%s: edge record %0d (lane %0d, window %0d, place %0d) is no edge that was sent", where, k,
+                         lane, window, place));
+          break;
+        end
+        if (lane == 3 && index == held_index) begin
+          fail($sformatf("%s: edge record %0d is the record held over the stop", where, k));
+          break;
+        end
+        if (k == 0) begin
+          window_first = time_low[31:10];
+          index_first = index;
+        end else if (int'(22'(time_low[31:10] - window_first)) != index - index_first) begin
+          fail($sformatf("%s: edge record %0d (lane %0d) lies %0d windows after record 0, sent %0d windows after it",
+                         where, k, lane, int'(22'(time_low[31:10] - window_first)), index - index_first));
+          break;
+        end
+        if (lane == 3 && index > held_index)
+          restarted_entries++;
+      end
+      if (restarted_entries < ENTRIES / 8)
+        fail($sformatf("%s: the first %0d edge record entries hold %0d edges of lane 3 after the restart", where,
+                       ENTRIES, restarted_entries));
+    end
+    check_counts(where);
+    window_shift[3] = 0;
   endtask
 
   // A lane that ran again after a stop
