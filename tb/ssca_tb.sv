@@ -1237,8 +1237,8 @@ module ssca_tb;
   endtask
 
   // The first profile after a first join must fit the modulation and not the loop's pull-in. We
-  // compare each sixth of a span's corrected TIE with the same sixth of span 1, where the loop is
-  // locked and no profile applies yet, so that its TIE is raw.
+  // compare each sixth of spans 2 and 3 with the same sixth of span 1, where the loop is locked and
+  // no profile applies yet, so that its TIE is raw. The first profile applies through span 3.
   localparam int PROFILE_SEG_LEN = 65536;
   localparam real PROFILE_WORSE = 1.25;
 
@@ -1265,9 +1265,13 @@ module ssca_tb;
     read_register(STATUS, data);
     if (data[8])
       fail($sformatf("STATUS 0x%08h: a profile applies in span 1, so the bench has no raw TIE to compare with", data));
-    #(span_ns * 1.7 + 100.0);
+    #(span_ns * 2.0);
+    read_register(STATUS, data);
+    if (!data[8])
+      fail($sformatf("STATUS 0x%08h: no profile applies in span 3", data));
+    #(span_ns * 0.7 + 100.0);
     rms_on = 0;
-    for (int bin = 12; bin < 19; bin++) begin
+    for (int bin = 12; bin < 24; bin++) begin
       reference = rms_of(6 + bin % 6, 6 + bin % 6);
       rms = rms_of(bin, bin);
       $display("span %0d sixth %0d: corrected TIE %0.4f UI rms, span 1 %0.4f UI rms", bin / 6, bin % 6, rms, reference);
