@@ -1615,14 +1615,8 @@ module ssca_tb;
 
     $display("%s for %0d windows", where, stop_windows);
     check_restarted_lane(where, 3, accepted_stopped, sent_stopped, (lag + 100) / 100);
-    for (int l = 0; l < 3; l++) begin
-      read_register(lane_register(ACCEPTED, l), data);
-      if (data != 32'(sent_total[l]))
-        fail($sformatf("%s: lane %0d accepted %0d of %0d edges", where, l, data, sent_total[l]));
-      expect_register(lane_register(SEQ_ERR, l), 32'h0);
-      expect_register(lane_register(LATE, l), 32'h0);
-      expect_register(lane_register(TIMEOUT, l), 32'h0);
-    end
+    for (int l = 0; l < 3; l++)
+      check_running_lane(where, l);
 
     // Every edge recorded over the restart lies at the window it was sent in
     read_register(REC_CTRL, data);
@@ -1690,6 +1684,18 @@ module ssca_tb;
     $display("%s: lane %0d lost %0d of %0d edges after the restart", where, lane, sent - used, sent);
   endtask
 
+  // A lane that ran on while another stopped
+  task automatic check_running_lane(string where, int lane);
+    logic [31:0] data;
+
+    read_register(lane_register(ACCEPTED, lane), data);
+    if (data != 32'(sent_total[lane]))
+      fail($sformatf("%s: lane %0d accepted %0d of %0d edges", where, lane, data, sent_total[lane]));
+    expect_register(lane_register(SEQ_ERR, lane), 32'h0);
+    expect_register(lane_register(LATE, lane), 32'h0);
+    expect_register(lane_register(TIMEOUT, lane), 32'h0);
+  endtask
+
   // Lane 1 leads lane 3 by lead / 100 rx cycles and lanes 0 and 2 sample just before lane 3. When
   // lane 3's clock stops for 1.5 us, it must leave with a timeout while the other lanes lose nothing.
   // Lane 3 lags no lane, so it loses only the record held over the stop.
@@ -1732,14 +1738,8 @@ module ssca_tb;
     drain();
 
     check_restarted_lane(where, 3, accepted_stopped, sent_stopped, 0);
-    for (int l = 0; l < 3; l++) begin
-      read_register(lane_register(ACCEPTED, l), data);
-      if (data != 32'(sent_total[l]))
-        fail($sformatf("%s: lane %0d accepted %0d of %0d edges", where, l, data, sent_total[l]));
-      expect_register(lane_register(SEQ_ERR, l), 32'h0);
-      expect_register(lane_register(LATE, l), 32'h0);
-      expect_register(lane_register(TIMEOUT, l), 32'h0);
-    end
+    for (int l = 0; l < 3; l++)
+      check_running_lane(where, l);
     check_counts(where);
   endtask
 
@@ -1816,14 +1816,8 @@ module ssca_tb;
     drain();
 
     $display("%s for %0d windows", where, stop_windows);
-    for (int l = 0; l < first_lane; l++) begin
-      read_register(lane_register(ACCEPTED, l), data);
-      if (data != 32'(sent_total[l]))
-        fail($sformatf("%s: lane %0d accepted %0d of %0d edges", where, l, data, sent_total[l]));
-      expect_register(lane_register(SEQ_ERR, l), 32'h0);
-      expect_register(lane_register(LATE, l), 32'h0);
-      expect_register(lane_register(TIMEOUT, l), 32'h0);
-    end
+    for (int l = 0; l < first_lane; l++)
+      check_running_lane(where, l);
     for (int l = first_lane; l < 4; l++)
       check_restarted_lane(where, l, accepted_stopped[l], sent_stopped[l], 0);
 
