@@ -1237,8 +1237,8 @@ module ssca_tb;
   endtask
 
   // The first profile after a first join must fit the modulation and not the loop's pull-in. We
-  // compare each sixth of a span's corrected TIE with the same sixth of span 1, where the loop is
-  // locked and no profile applies yet, so that its TIE is raw.
+  // compare each sixth of spans 2 and 3 with the same sixth of span 1, where the loop is locked and
+  // no profile applies yet, so that its TIE is raw. The first profile applies through span 3.
   localparam int PROFILE_SEG_LEN = 65536;
   localparam real PROFILE_WORSE = 1.25;
 
@@ -1265,9 +1265,13 @@ module ssca_tb;
     read_register(STATUS, data);
     if (data[8])
       fail($sformatf("STATUS 0x%08h: a profile applies in span 1, so the bench has no raw TIE to compare with", data));
-    #(span_ns * 1.7 + 100.0);
+    #(span_ns * 2.0);
+    read_register(STATUS, data);
+    if (!data[8])
+      fail($sformatf("STATUS 0x%08h: no profile applies in span 3", data));
+    #(span_ns * 0.7 + 100.0);
     rms_on = 0;
-    for (int bin = 12; bin < 19; bin++) begin
+    for (int bin = 12; bin < 24; bin++) begin
       reference = rms_of(6 + bin % 6, 6 + bin % 6);
       rms = rms_of(bin, bin);
       $display("span %0d sixth %0d: corrected TIE %0.4f UI rms, span 1 %0.4f UI rms", bin / 6, bin % 6, rms, reference);
@@ -1545,6 +1549,8 @@ module ssca_tb;
     // Long stops of lane 3's clock alone and of every clock
     check_long_stop(1);
     check_long_stop(0);
+    check_lag(90);
+    check_lag(250);
 
     // Lane 3's clock stops while lane 1 leads it
     check_lead(250);
@@ -1552,11 +1558,153 @@ module ssca_tb;
     check_lead(397);
   endtask
 
+  // Lane 3 samples each window lag / 100 windows after lanes 0 to 2 and its clock stops for 2,200
+  // to 3,900 windows. From about half a window of lag on, the windows that the merge emitted before
+  // lane 3 joined again are lost as late records, at most lag + 1 windows of them. The edge record
+  // over the restart shows where every edge was placed.
+  task automatic check_lag(int lag);
+    localparam int ENTRIES = 160;
+    int offsets [4];
+    logic [31:0] data;
+    logic [31:0] time_low;
+    logic [21:0] window_first;
+    int accepted_stopped;
+    int sent_stopped;
+    int held_index;
+    int stop_windows;
+    int restart_line;
+    int index_first;
+    int restarted_entries;
+    int window;
+    int place;
+    int lane;
+    int index;
+    string where;
+
+    where = $sformatf("lane 3 %0d.%02d windows behind, stopped for long", lag / 100, lag % 100);
+    stop_windows = 2200 + $urandom_range(1700, 0);
+    drain();
+    window_shift[3] = -(lag / 100);
+    offsets = '{0, 0, 0, rx_period_ps * (lag % 100) / 100};
+    place_lanes(offsets);
+    wait_lines(16);
+    clear_counters();
+    clear_tallies();
+
+    traffic(1);
+    wait_lines(64);
+    settle_all(1);
+    wait_lines(200);
+    settled[3] = 0;
+    rx_running[3] = 0;
+    restart_line = line[0] + stop_windows;
+    wait_lines(2);
+    held_index = newest_index[3];
+    wait_lines(100);
+    read_register(lane_register(ACCEPTED, 3), data);
+    accepted_stopped = int'(data);
+    wait_line(restart_line - 24);
+    write_register(REC_CTRL, 32'h1);
+    wait_line(restart_line);
+    sent_stopped = sent_total[3];
+    rx_running[3] = 1;
+    wait_lines(64);
+    settled[3] = 1;
+    wait_lines(500);
+    drain();
+
+    $display("%s for %0d windows", where, stop_windows);
+    check_restarted_lane(where, 3, accepted_stopped, sent_stopped, (lag + 100) / 100);
+    for (int l = 0; l < 3; l++)
+      check_running_lane(where, l);
+
+    // Every edge recorded over the restart lies at the window it was sent in
+    read_register(REC_CTRL, data);
+    if (data != 32'h0000_0300) begin
+      read_register(REC_COUNT, data);
+      fail($sformatf("%s: the edge record holds only %0d edges", where, data[11:0]));
+    end else begin
+      restarted_entries = 0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        read_register(EDGE_RECORD + 16'(8 * k), time_low);
+        place = int'(time_low[9:0]);
+        lane = place / 256;
+        window = int'(time_low[21:10]);
+        index = sent_index[lane][(window - window_at_line0) & 4095];
+        if (sent_place[lane][(window - window_at_line0) & 4095] != place) begin
+          fail($sformatf("%s: edge record %0d (lane %0d, window %0d, place %0d) is no edge that was sent", where, k,
+                         lane, window, place));
+          break;
+        end
+        if (lane == 3 && index == held_index) begin
+          fail($sformatf("%s: edge record %0d is the record held over the stop", where, k));
+          break;
+        end
+        if (k == 0) begin
+          window_first = time_low[31:10];
+          index_first = index;
+        end else if (int'(22'(time_low[31:10] - window_first)) != index - index_first) begin
+          fail($sformatf("%s: edge record %0d (lane %0d) lies %0d windows after record 0, sent %0d windows after it",
+                         where, k, lane, int'(22'(time_low[31:10] - window_first)), index - index_first));
+          break;
+        end
+        if (lane == 3 && index > held_index)
+          restarted_entries++;
+      end
+      if (restarted_entries < ENTRIES / 8)
+        fail($sformatf("%s: the first %0d edge record entries hold %0d edges of lane 3 after the restart", where,
+                       ENTRIES, restarted_entries));
+    end
+    check_counts(where);
+    window_shift[3] = 0;
+  endtask
+
+  // A lane that ran again after a stop
+  // Its record held over the stop is dropped and counted in LATE, and its first new record is
+  // checked against it, so SEQ_ERR counts one. A lane that lags the others by more than half a
+  // window also loses the windows emitted before it joined again, as late records.
+  task automatic check_restarted_lane(string where, int lane, int accepted_stopped, int sent_stopped,
+                                      int losses_allowed);
+    logic [31:0] data;
+    int used;
+    int sent;
+
+    read_register(lane_register(ACCEPTED, lane), data);
+    used = int'(data) - accepted_stopped;
+    sent = sent_total[lane] - sent_stopped;
+    if (used > sent || used < sent - losses_allowed)
+      fail($sformatf("%s: lane %0d accepted %0d edges from the restart on, it sent %0d after the restart and may lose %0d",
+                     where, lane, used, sent, losses_allowed));
+    read_register(lane_register(LATE, lane), data);
+    if (used <= sent && data != 32'(1 + sent - used))
+      fail($sformatf("%s: lane %0d has LATE %0d, expected %0d for the held record and %0d edges lost", where, lane,
+                     data, 1 + sent - used, sent - used));
+    expect_register(lane_register(TIMEOUT, lane), 32'h1);
+    expect_register(lane_register(SEQ_ERR, lane), 32'h1);
+    $display("%s: lane %0d lost %0d of %0d edges after the restart", where, lane, sent - used, sent);
+  endtask
+
+  // A lane that ran on while another stopped
+  task automatic check_running_lane(string where, int lane);
+    logic [31:0] data;
+
+    read_register(lane_register(ACCEPTED, lane), data);
+    if (data != 32'(sent_total[lane]))
+      fail($sformatf("%s: lane %0d accepted %0d of %0d edges", where, lane, data, sent_total[lane]));
+    expect_register(lane_register(SEQ_ERR, lane), 32'h0);
+    expect_register(lane_register(LATE, lane), 32'h0);
+    expect_register(lane_register(TIMEOUT, lane), 32'h0);
+  endtask
+
   // Lane 1 leads lane 3 by lead / 100 rx cycles and lanes 0 and 2 sample just before lane 3. When
   // lane 3's clock stops for 1.5 us, it must leave with a timeout while the other lanes lose nothing.
+  // Lane 3 lags no lane, so it loses only the record held over the stop.
   task automatic check_lead(int lead);
     int offsets [4];
     logic [31:0] data;
+    int accepted_stopped;
+    int sent_stopped;
+    realtime stop_ns;
     string where;
 
     where = $sformatf("lane 1 %0d.%02d windows ahead of lane 3", lead / 100, lead % 100);
@@ -1577,29 +1725,27 @@ module ssca_tb;
     wait_lines(300);
     settled[3] = 0;
     rx_running[3] = 0;
-    #1500.0;
+    stop_ns = $realtime;
+    #500.0;
+    read_register(lane_register(ACCEPTED, 3), data);
+    accepted_stopped = int'(data);
+    #(stop_ns + 1500.0 - $realtime);
+    sent_stopped = sent_total[3];
     rx_running[3] = 1;
     wait_lines(64);
     settled[3] = 1;
     wait_lines(200);
     drain();
 
-    expect_register(lane_register(TIMEOUT, 3), 32'h1);
-    for (int l = 0; l < 3; l++) begin
-      read_register(lane_register(ACCEPTED, l), data);
-      if (data != 32'(sent_total[l]))
-        fail($sformatf("%s: lane %0d accepted %0d of %0d edges", where, l, data, sent_total[l]));
-      expect_register(lane_register(SEQ_ERR, l), 32'h0);
-      expect_register(lane_register(LATE, l), 32'h0);
-      expect_register(lane_register(TIMEOUT, l), 32'h0);
-    end
+    check_restarted_lane(where, 3, accepted_stopped, sent_stopped, 0);
+    for (int l = 0; l < 3; l++)
+      check_running_lane(where, l);
     check_counts(where);
   endtask
 
-  // After a stop of more than 2,048 windows every record sampled after the restart must be used.
-  // The record sampled on the last rising edge before the stop may be dropped, but if it is used it
-  // must lie at its own window. With every lane stopped, the edge record from the first join on
-  // shows where the first edges were placed.
+  // After a stop of more than 2,048 windows every record sampled after the restart must be used,
+  // and the record sampled on the last rising edge before the stop must be dropped. With every lane
+  // stopped, the edge record from the first join on shows where the first edges were placed.
   task automatic check_long_stop(bit alone);
     int offsets [4];
     logic [31:0] data;
@@ -1613,7 +1759,6 @@ module ssca_tb;
     int first_lane;
     int stop_windows;
     int restart_line;
-    int used;
     int window;
     int place;
     int lane;
@@ -1651,6 +1796,7 @@ module ssca_tb;
     wait_lines(100);
     if (!alone) begin
       wait (quiet_cycles >= 200);
+      write_register(WINDOW_BASE, 32'h015A_5A5A);
       write_register(REC_CTRL, 32'h1);
       restart_value_index = values_since_reset;
     end
@@ -1670,14 +1816,10 @@ module ssca_tb;
     drain();
 
     $display("%s for %0d windows", where, stop_windows);
-    for (int l = first_lane; l < 4; l++) begin
-      read_register(lane_register(ACCEPTED, l), data);
-      used = int'(data) - accepted_stopped[l];
-      if (used < sent_total[l] - sent_stopped[l] || used > sent_total[l] - sent_stopped[l] + int'(held_valid[l]))
-        fail($sformatf("%s: lane %0d accepted %0d edges from the restart on, it sent %0d after the restart and held %0d over the stop",
-                       where, l, used, sent_total[l] - sent_stopped[l], int'(held_valid[l])));
-      expect_register(lane_register(TIMEOUT, l), 32'h1);
-    end
+    for (int l = 0; l < first_lane; l++)
+      check_running_lane(where, l);
+    for (int l = first_lane; l < 4; l++)
+      check_restarted_lane(where, l, accepted_stopped[l], sent_stopped[l], 0);
 
     // Every pair of the first edges lies as far apart as sent
     if (!alone) begin
@@ -1693,11 +1835,13 @@ module ssca_tb;
           window = int'(time_low[21:10]);
           place = int'(time_low[9:0]);
           key = (window - window_at_line0) & 4095;
-          if (lane >= first_lane && held_valid[lane] && (held_index[lane] & 4095) == key && held_place[lane] == place)
-            index = held_index[lane];
-          else if (sent_place[lane][key] == place)
+          if (held_valid[lane] && (held_index[lane] & 4095) == key && held_place[lane] == place) begin
+            fail($sformatf("%s: edge record %0d (lane %0d, window %0d, place %0d) is the record held over the stop",
+                           where, k, lane, window, place));
+            break;
+          end else if (sent_place[lane][key] == place) begin
             index = sent_index[lane][key];
-          else begin
+          end else begin
             fail($sformatf("%s: edge record %0d (lane %0d, window %0d, place %0d) is no edge that was sent", where, k,
                            lane, window, place));
             break;
@@ -1705,6 +1849,9 @@ module ssca_tb;
           if (k == 0) begin
             time_first = {time_high[15:0], time_low};
             sent_first = longint'(index) * 1024 + place;
+            if ({time_high[15:0], time_low[31:22]} != 26'h15A_5A5A)
+              fail($sformatf("%s: edge record 0 has time 0x%04h_%08h, expected window base 0x15a5a5a", where,
+                             time_high[15:0], time_low));
           end else if ((({time_high[15:0], time_low} - time_first) & TIME_MASK) != longint'(index) * 1024 + place - sent_first)
             fail($sformatf("%s: edge record %0d lies %0d ticks after record 0, sent %0d ticks after it", where, k,
                            (({time_high[15:0], time_low} - time_first) & TIME_MASK), longint'(index) * 1024 + place - sent_first));
