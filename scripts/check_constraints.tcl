@@ -21,6 +21,22 @@ if {[llength $unmatched]} {
     error "check: $sdc names what matches nothing:\n[join $unmatched \n]"
 }
 
+# Exceptions that the flow carries from stage to stage
+# Every stage reads the SDC that the stage before it wrote. An exception whose target pins were all replaced
+# since is written without its -to, and then covers every path from its clock.
+if {$mode eq "flow"} {
+    set stage_sdc $::env(RESULTS_DIR)/3_place.sdc
+    set handle [open $stage_sdc]
+    set lines [split [string map [list "\\\n" " "] [read $handle]] \n]
+    close $handle
+    foreach line $lines {
+        if {[regexp {^set_(false_path|multicycle_path|max_delay|min_delay) .*-from \[get_clocks} $line]
+                && ![regexp { -(to|through|rise_to|fall_to) } $line]} {
+            error "check: $stage_sdc has an exception from a clock with no target: $line"
+        }
+    }
+}
+
 # Unconstrained endpoints
 estimate_parasitics -placement
 utl::teeStringBegin
