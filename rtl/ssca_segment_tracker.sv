@@ -91,8 +91,7 @@ module ssca_segment_tracker
   assign seg_len_3 = REMAINDER_BITS'(seg_len) + REMAINDER_BITS'({seg_len, 1'b0});
   assign cfg_len_3 = REMAINDER_BITS'(cfg_seg_len) + REMAINDER_BITS'({cfg_seg_len, 1'b0});
   assign jumped_count = seg_count + COUNT_BITS'(quotient);
-  assign room_left = 25'(seg_len - remainder);
-  assign room = (room_left >= 25'd2048) ? 12'd2048 : room_left[11:0];
+  assign room_left = 25'(seg_len - digit_remainder);
 
   // Digits the quotient needs
   // Checking the distance against L times 8, 64 and 512 in the jump cycle
@@ -135,6 +134,15 @@ module ssca_segment_tracker
     digit_remainder = fits[1] ? 25'd0 : partial[24:0];
     for (int k = 1; k <= 7; k++) begin
       digit_remainder = digit_remainder | ({25{last_fit[k]}} & trial[k][24:0]);
+    end
+  end
+
+  // Room after the jump
+  // It is taken from the last digit's remainder, so that the queue's in_room
+  // compares in the MOVE cycle start from a flop and not from this subtract.
+  always_ff @(posedge clk) begin
+    if (phase == DIVIDE) begin
+      room <= (room_left >= 25'd2048) ? 12'd2048 : room_left[11:0];
     end
   end
 
