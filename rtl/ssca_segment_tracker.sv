@@ -91,7 +91,6 @@ module ssca_segment_tracker
   assign seg_len_3 = REMAINDER_BITS'(seg_len) + REMAINDER_BITS'({seg_len, 1'b0});
   assign cfg_len_3 = REMAINDER_BITS'(cfg_seg_len) + REMAINDER_BITS'({cfg_seg_len, 1'b0});
   assign jumped_count = seg_count + COUNT_BITS'(quotient);
-  assign room_left = 25'(seg_len - digit_remainder);
 
   // Digits the quotient needs
   // Checking the distance against L times 8, 64 and 512 in the jump cycle
@@ -138,8 +137,28 @@ module ssca_segment_tracker
   end
 
   // Room after the jump
-  // It is taken from the last digit's remainder, so that the queue's in_room
-  // compares in the MOVE cycle start from a flop and not from this subtract.
+  // L less the new remainder is (digit + 1) x L less the partial dividend, so
+  // each candidate is one subtract beside the trials and the digit only
+  // selects. It is registered in the division's last cycle, so that the
+  // queue's in_room compares in the MOVE cycle start from a flop.
+  always_comb begin
+    room_left = 25'(seg_len) - partial[24:0];
+    if (last_fit[1])
+      room_left = 25'({seg_len, 1'b0}) - partial[24:0];
+    if (last_fit[2])
+      room_left = 25'(multiple_3) - partial[24:0];
+    if (last_fit[3])
+      room_left = 25'({seg_len, 2'b00}) - partial[24:0];
+    if (last_fit[4])
+      room_left = 25'(multiple_5) - partial[24:0];
+    if (last_fit[5])
+      room_left = 25'({multiple_3, 1'b0}) - partial[24:0];
+    if (last_fit[6])
+      room_left = 25'(multiple_7) - partial[24:0];
+    if (last_fit[7])
+      room_left = 25'({seg_len, 3'b000}) - partial[24:0];
+  end
+
   always_ff @(posedge clk) begin
     if (phase == DIVIDE) begin
       room <= (room_left >= 25'd2048) ? 12'd2048 : room_left[11:0];
