@@ -59,7 +59,7 @@ and are estimates.
 | Sustained throughput (workload run) | at least 2.4 values/ns | 2.4010 | 2.4008 |
 | Capacity (all rx clocks at 1.111 ns) | at least 2.65 values/ns | 2.6991 | 2.6983 |
 | Bench runs, mutants, coverage | 12 of 12; signoff's bars | pass (mutants 30 of 30 and 18 of 20, lines 99.0%, branches 98.0%) | pass |
-| Cells | ceiling 144,000 synthesized | 137,413 (run rev1) | 134,000 |
+| Cells | ceiling 144,000 synthesized | 137,749 (run rev3) | 134,000 |
 | Die area | 51,310 to 51,325 um2 | not laid out | 51,317 um2 (284.526 x 180.36 um) |
 | SLVT share, final utilization | at most 25%, 70% | not laid out | 17.95%; 55.49% |
 | core_clk insertion, SS / FF | 350 ps | not laid out | 313.5 / 223.0 ps |
@@ -82,8 +82,8 @@ and are estimates.
 
 The RTL was frozen at commit 90858af with SLOTS = 3 and laid out up to
 run r11. The revision above changes it, each change with a failing
-bench check named in its commit. Its synthesis has 137,413 cells and
-25,534 um2 of area (run rev1; 134,000 cells and 25,220 um2 before the
+bench check named in its commit. Its synthesis has 137,749 cells and
+25,577 um2 of area (run rev3; 134,000 cells and 25,220 um2 before the
 revision), 8,707 um2 of it in the 18 SRAMs. The
 outline stays as derived in the specification (section Floorplan): die
 284.526 x 180.36 um, core 280.206 x 176.04 um from (2.16, 2.16), 1.59:1.
