@@ -352,3 +352,13 @@ stage says otherwise.
      - 
      - 137,748 cells
      - tree_sram.rst
+   * - rev1, rev2, rev3 (trials of the revision)
+     - 761c604 / 862800b / 5e21089, 3
+     - tree; rev2 also global routing and its repair
+     - -0.041 / +0.013 / +0.039 (tree, sign-off constraints); rev2 +0.038 after global routing
+     - 
+     - 6,090 / 6,073 and 237 / 6,015 buffers
+     - rev2: 0
+     - 
+     - 137,413 / 137,706 / 137,749 cells; 25,577 for rev3
+     - revision_trial.rst

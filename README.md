@@ -39,7 +39,10 @@ lock or fitted its first profile over the loop's pull-in
   (`runs/tree_sram.rst`), for the 4 ps of skew that run r11 missed.
 
 The bench, its mutants and its coverage pass on the revision, with a
-check for every mended case that fails on the RTL before it. Sign-off's
+check for every mended case that fails on the RTL before it. Trial runs
+of the revision through the tree and global routing (`runs/revision_trial.rst`)
+show no overflow and +38 ps of setup after global routing, once the
+segment tracker's room after a jump was registered. Sign-off's
 `rtl` check now stands as a `tool:` row: it fails only once the scan
 chains are stitched, and passes on the same database with every scan
 input back on D (`runs/rtl_stitch.rst`), which `make own-checks` runs in
