@@ -341,7 +341,7 @@ has a bench check that fails on the earlier RTL.
      - medium
      - Hold is waived at the crossings' D pins alone in the sign-off
        modes.
-     - Sign-off ``slack``, mode shift, at FF
+     - Sign-off ``slack``, mode shift, at FF, in the next full run
 
 Review of the revision
 ----------------------
@@ -367,7 +367,7 @@ revised documents and the RTL.
      - Not mendable for a lane that lags: the core cannot wait for a lane
        before it shows a record. The interface (Lane states) gives the
        loss, at most the lag plus one window.
-     - A merge-level simulation of the reader's; not in the bench
+     - ``test=lanes`` (lane 3 stopped while 0.9 and 2.5 windows behind)
    * - W2
      - The integration notes allowed ``core_clk`` down to 833 MHz, while
        the lane offset across a restart needs 900 MHz. At 833 MHz a lane
