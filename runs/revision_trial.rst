@@ -66,5 +66,28 @@ buffers. Hold after the tree is met at FF in every mode, as in run
 skewR (``tree_sram.rst``). Rev3 was not routed. The latest core_clk
 register at the tree comes about 18 ps later than in run skewR (328.8
 against 310.1 ps), so the routed skew is expected near 67 ps if routing
-again brings the SRAM pins 24 ps earlier. That and the shift hold of
-``scan_en`` into the lane and hclk flops wait for the full run.
+again brings the SRAM pins 24 ps earlier. That waits for the full run.
+
+Shift hold of ``scan_en`` at the SE pins, read on rev3's tree with the
+shift constraints at FF and placement parasitics, now that it is no
+longer waived into the lane and hclk flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops on
+     - SE pins
+     - Worst hold slack (ps)
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 239 each
+     - +237.3 (``rx_clk3``) to +337.9
+   * - ``hclk``
+     - 126
+     - +354.6
+   * - ``core_clk``
+     - 15,084
+     - +41.0
+
+The lane and hclk trees arrive well before core_clk's, from whose mean
+arrival ``scan_en`` is launched, so these paths need no repair. The
+sign-off figure, with extracted parasitics, comes with the full run.
