@@ -165,7 +165,10 @@ rx_clk insertion (`lane_capture.tcl`, `lane_table.py`), the rows and
 pins of the final database (`check_floorplan.py`), SLVT share and
 utilization (`cell_usage.py`), a scan shift through all 16 chains
 (`tests/scan_shift`) and a four-state reset simulation
-(`tests/reset_sim`).
+(`tests/reset_sim`). In place of sign-off's `rtl` check, which pairs
+registers wrongly once the chains are stitched, they also run that check
+on a copy of the final database with every scan input back on D
+(`scan_unstitch.tcl`, `rtl_result.py`).
 
 ## Hand-off views
 
