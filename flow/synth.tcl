@@ -19,10 +19,69 @@ proc synth {args} {
   yosys synth -nofsm {*}$args
 }
 
+# Unpacked arrays that slang reads as memories by default, as {module array words width}. The flow reads them
+# as plain registers (SYNTH_SLANG_ARGS), which flattens each array into one vector with word 0 at the top.
+# Sign-off's rtl check reads the RTL with memories, whose words come out as array[word][bit]. Under the
+# flattened names it could not pair the repack's tref_ring or the edge queue's slot_at and flags, and failed
+# on every register that they feed.
+proc memory_arrays {} {
+  yosys design -push
+  yosys read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --ignore-unknown-modules \
+    --top $::env(DESIGN_NAME) {*}$::env(VERILOG_FILES)
+  yosys hierarchy -top $::env(DESIGN_NAME)
+  yosys proc
+  yosys memory_collect
+  set arrays {}
+  foreach path [split [string trim [yosys tee -q -s result.string select -list t:\$mem_v2]] "\n"] {
+    set module [string range $path 0 [expr {[string first / $path] - 1}]]
+    set array [string range $path [expr {[string first / $path] + 1}] end]
+    if {[rtlil::get_param -uint $module $array OFFSET] != 0} {
+      error "synth: memory $path does not start at word 0"
+    }
+    lappend arrays [list $module $array [rtlil::get_param -uint $module $array SIZE] \
+      [rtlil::get_param -uint $module $array WIDTH]]
+  }
+  yosys design -pop
+  if {![llength $arrays]} {
+    error "synth: slang reads no array of the RTL as a memory"
+  }
+  return $arrays
+}
+
+# Renames the split bits of each array vector from array[index] to array[word][bit].
+proc name_array_bits {arrays} {
+  set renamed 0
+  foreach entry $arrays {
+    lassign $entry module array words width
+    set bits 0
+    yosys cd $module
+    foreach path [split [string trim [yosys tee -q -s result.string select -list w:*]] "\n"] {
+      set wire [string range $path [expr {[string first / $path] + 1}] end]
+      if {[string first $array\[ $wire] != 0} {
+        continue
+      }
+      if {![regexp {^\[(\d+)\]$} [string range $wire [string length $array] end] -> index]
+          || $index >= $words * $width} {
+        error "synth: $wire in $module is not a bit of $words words of $width bits"
+      }
+      set word [expr {$words - 1 - $index / $width}]
+      yosys rename $wire $array\[$word\]\[[expr {$index % $width}]\]
+      incr bits
+    }
+    yosys cd ..
+    if {!$bits} {
+      error "synth: no bits of $array in $module"
+    }
+    incr renamed $bits
+  }
+  puts "synth: $renamed bits of [llength $arrays] arrays named by word and bit"
+}
+
 # Splitting the nets and naming each flop after its output before mapping keeps the names through mapping.
 # The keep attribute goes once the flops are library cells.
 proc dfflibmap {args} {
   yosys splitnets
+  name_array_bits [memory_arrays]
   yosys rename -wire t:*DFF*
   yosys dfflibmap {*}$args
   yosys setattr -unset keep t:*DFF*
