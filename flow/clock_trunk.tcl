@@ -324,8 +324,8 @@ foreach iterm $gates {
     }
 
     set name [string map {/ _} [$gate getName]]
-    lassign [$gate getLocation] x y
-    set gate_root_net [ssca_clock::buffer ${name}_root BUFx24_ASAP7_75t_SL $x $y $gated_net]
+    lassign [$gate getLocation] root_x root_y
+    set gate_root_net [ssca_clock::buffer ${name}_root BUFx24_ASAP7_75t_SL $root_x $root_y $gated_net]
     lappend upper_nets $gate_root_net
     set groups {}
     set strays {}
@@ -345,7 +345,23 @@ foreach iterm $gates {
     foreach group $groups {
         lassign [ssca_clock::centroid $group] x y
         set region_name ${name}_region_$region
-        set region_net [ssca_clock::buffer $region_name BUFx16f_ASAP7_75t_SL $x $y $gate_root_net]
+
+        # Feed of a distant region
+        # A region more than 100 um from its gate gets a net of its own, with repeaters at most 100 um apart.
+        # In run r12 region 0 of the records' write gate, 150 um away, shared one long net with two near
+        # regions. Its buffer took the clock 25 ps after theirs, on a slow edge that cost it another 6 ps,
+        # and its registers came up to 50 ps after the rest of the gate's.
+        set feed_net $gate_root_net
+        set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+        set spans [expr {int(ceil($distance / (100.0 * $dbu)))}]
+        for {set index 1} {$index < $spans} {incr index} {
+            set feed_x [expr {$root_x + ($x - $root_x) * $index / $spans}]
+            set feed_y [expr {$root_y + ($y - $root_y) * $index / $spans}]
+            set feed_net [ssca_clock::buffer ${region_name}_feed_$index BUFx16f_ASAP7_75t_SL $feed_x $feed_y $feed_net]
+            lappend upper_nets $feed_net
+        }
+
+        set region_net [ssca_clock::buffer $region_name BUFx16f_ASAP7_75t_SL $x $y $feed_net]
         lappend region_nets [list $x $y $region_net]
         if {[llength $groups] > 4} {
             ssca_clock::leaves $region_name $group $region_net

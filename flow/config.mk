@@ -120,6 +120,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export DETAILED_ROUTE_END_ITERATION = 25
 
+# M3 tracks too close to an SRAM's side edge for a via to M2 are blocked before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/macro_edges.tcl
+
 # Final report
 # The flow's own static IR analysis stops the final stage, before the GDS, on any supply piece that is cut
 # off. The drop and the grid's connectivity are judged by sign-off, so the flow leaves them out.

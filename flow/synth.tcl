@@ -25,9 +25,11 @@ proc synth {args} {
 # flattened names it could not pair the repack's tref_ring or the edge queue's slot_at and flags, and failed
 # on every register that they feed.
 proc memory_arrays {} {
+  set cells [concat {*}[lmap cell [get_liberty_cell_names] {list --blackboxed-module $cell}]]
   yosys design -push
-  yosys read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --ignore-unknown-modules \
-    --top $::env(DESIGN_NAME) {*}$::env(VERILOG_FILES)
+  yosys read_liberty -lib {*}$::env(LIB_FILES)
+  yosys read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top $::env(DESIGN_NAME) \
+    {*}$cells {*}$::env(VERILOG_FILES)
   yosys hierarchy -top $::env(DESIGN_NAME)
   yosys proc
   yosys memory_collect
@@ -48,24 +50,25 @@ proc memory_arrays {} {
   return $arrays
 }
 
-# Renames the split bits of each array vector from array[index] to array[word][bit].
+# Renames the split bits of each array vector, and the flops that the flow has already named after them, from
+# array[index] to array[word][bit].
 proc name_array_bits {arrays} {
   set renamed 0
   foreach entry $arrays {
     lassign $entry module array words width
     set bits 0
     yosys cd $module
-    foreach path [split [string trim [yosys tee -q -s result.string select -list w:*]] "\n"] {
-      set wire [string range $path [expr {[string first / $path] + 1}] end]
-      if {[string first $array\[ $wire] != 0} {
+    foreach path [split [string trim [yosys tee -q -s result.string select -list w:* c:*]] "\n"] {
+      set object [string range $path [expr {[string first / $path] + 1}] end]
+      if {[string first $array\[ $object] != 0} {
         continue
       }
-      if {![regexp {^\[(\d+)\]$} [string range $wire [string length $array] end] -> index]
+      if {![regexp {^\[(\d+)\]((\$.*)?)$} [string range $object [string length $array] end] -> index suffix]
           || $index >= $words * $width} {
-        error "synth: $wire in $module is not a bit of $words words of $width bits"
+        error "synth: $object in $module is not a bit of $words words of $width bits"
       }
       set word [expr {$words - 1 - $index / $width}]
-      yosys rename $wire $array\[$word\]\[[expr {$index % $width}]\]
+      yosys rename $object $array\[$word\]\[[expr {$index % $width}]\]$suffix
       incr bits
     }
     yosys cd ..
@@ -74,7 +77,7 @@ proc name_array_bits {arrays} {
     }
     incr renamed $bits
   }
-  puts "synth: $renamed bits of [llength $arrays] arrays named by word and bit"
+  puts "synth: $renamed wires and flops of [llength $arrays] arrays named by word and bit"
 }
 
 # Splitting the nets and naming each flop after its output before mapping keeps the names through mapping.
