@@ -347,18 +347,17 @@ foreach iterm $gates {
         set region_name ${name}_region_$region
 
         # Feed of a distant region
-        # A region more than 110 um from its gate gets a net of its own, with trunk repeaters at most 110 um
-        # apart. In run r12 region 0 of the records' write gate, 150 um away, shared one long net with two
-        # near regions. Its buffer took the clock 25 ps after theirs, on a slow edge that cost it another
-        # 6 ps, and its registers came up to 50 ps after the rest of the gate's. BUFx16f repeaters every
-        # 100 um or less cost 25 ps each at the tree step, and left a region 214 um away 40 ps late.
+        # A region more than 100 um from its gate gets a net of its own, with repeaters at most 100 um apart.
+        # In run r12 region 0 of the records' write gate, 150 um away, shared one long net with two near
+        # regions. Its buffer took the clock 25 ps after theirs, on a slow edge that cost it another 6 ps,
+        # and its registers came up to 50 ps after the rest of the gate's.
         set feed_net $gate_root_net
         set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
-        set spans [expr {int(ceil($distance / (110.0 * $dbu)))}]
+        set spans [expr {int(ceil($distance / (100.0 * $dbu)))}]
         for {set index 1} {$index < $spans} {incr index} {
             set feed_x [expr {$root_x + ($x - $root_x) * $index / $spans}]
             set feed_y [expr {$root_y + ($y - $root_y) * $index / $spans}]
-            set feed_net [ssca_clock::buffer ${region_name}_feed_$index BUFx24_ASAP7_75t_SL $feed_x $feed_y $feed_net]
+            set feed_net [ssca_clock::buffer ${region_name}_feed_$index BUFx16f_ASAP7_75t_SL $feed_x $feed_y $feed_net]
             lappend upper_nets $feed_net
         }
 
