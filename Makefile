@@ -49,8 +49,8 @@ final: eco
 OWN = build/own/$(FLOW_VARIANT)
 
 # Sign-off, and beside it our own checks of what signoff does not measure (they read the same final database and
-# write only under $(OWN) and $(UNSTITCHED); their output is printed after sign-off's). Every step runs, and the
-# target fails if any failed.
+# write only under $(OWN); their output is printed after sign-off's). Every step runs, and the target fails if any
+# failed.
 signoff: final
 	mkdir -p $(OWN)
 	status=0; \
@@ -60,10 +60,6 @@ signoff: final
 	cat $(OWN)/own-checks.log; \
 	exit $$status
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
-
-# Sign-off's rtl check pairs registers wrongly once the scan chains are stitched (signoff/pending), so it also
-# runs on a copy of the final database whose scan inputs are back on D, which scan_en held low allows.
-UNSTITCHED = $(RESULTS)_unstitched
 
 own-checks:
 	mkdir -p $(OWN)
@@ -87,12 +83,6 @@ own-checks:
 	python3 tests/scan_shift/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
 		--work $(OWN)/scan_shift || status=1; \
 	python3 tests/reset_sim/run_reset_sim.py $(RESULTS)/6_final.v --work $(OWN)/reset_sim || status=1; \
-	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_OUTPUT=$(UNSTITCHED)/6_final.odb $(OPENROAD) scripts/own/scan_unstitch.tcl \
-		|| status=1; \
-	ln -sfn $(RESULTS)/1_2_yosys.v $(UNSTITCHED)/1_2_yosys.v; \
-	signoff run signoff/ssca.toml -D variant=$(FLOW_VARIANT)_unstitched --only rtl --out $(OWN)/rtl_unstitched \
-		> $(OWN)/rtl_unstitched.log 2>&1; \
-	python3 scripts/own/rtl_result.py $(OWN)/rtl_unstitched/report.json || status=1; \
 	exit $$status
 
 # Hand-off views of one run's final database in build/handoff (flow/handoff), named after RUN. HANDOFF_JOBS=1
