@@ -341,8 +341,8 @@ has a bench check that fails on the earlier RTL.
      - medium
      - Hold is waived at the crossings' D pins alone in the sign-off
        modes.
-     - Sign-off ``slack``, mode shift, at FF (run r12: every hold path
-       met, the worst +2.5 ps)
+     - Sign-off ``slack``, mode shift, at FF (run r13: every hold path
+       met, the worst +4.9 ps)
 
 Review of the revision
 ----------------------

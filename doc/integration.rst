@@ -8,12 +8,11 @@ the TIE stream leaves on the east edge and AHB-Lite comes in on the north
 edge. ``core_clk`` enters at the east end of the south edge, and the
 supply is taken from the block's own M8 and M9 straps.
 
-The figures come from run r12, the layout of the current RTL from a
-clean checkout, its whole sign-off run and its hand-off views
-(``runs/r12.rst``). That block is not signed off (see `Known limits`_),
-so each topic keeps its figures in one table, which is updated with the
-next run. Every timing figure rests on the SRAM macros'
-Liberty files, which are typical only, and is therefore an estimate.
+The figures come from run r13, the layout of the current RTL from a
+clean checkout, its whole sign-off run, which ends ``SIGNOFF PASS``, and
+its hand-off views (``runs/r13.rst``). Every timing figure rests on the
+SRAM macros' Liberty files, which are typical only, and is therefore an
+estimate.
 
 Pins
 ----
@@ -58,10 +57,10 @@ The table gives the insertion delay from each clock pin to the clock pins
 of the registers and SRAMs, with an ideal edge at the pin and no OCV
 derate. The timing models hold the same delays. The own checks of the
 README time the same pins behind the BUFx4 that the constraints put in
-front of each clock port, and read 19 ps (``core_clk``, mean) to 27 ps
-(``rx_clk0``, mean) more at SS.
+front of each clock port, and read 19 ps (``core_clk``, mean) to 30 ps
+(``hclk``, mean) more at SS.
 
-.. list-table:: Clock insertion delay, run r12 (ps)
+.. list-table:: Clock insertion delay, run r13 (ps)
    :header-rows: 1
 
    * - Clock
@@ -72,44 +71,43 @@ front of each clock port, and read 19 ps (``core_clk``, mean) to 27 ps
    * - ``core_clk``
      - 1,111 / 10,000
      - 15,108
-     - 229.1 / 243.6 / 328.0
-     - 161.6 / 175.4 / 240.4
+     - 230.0 / 242.3 / 284.8
+     - 160.6 / 174.1 / 203.3
    * - ``rx_clk0``
      - 1,666 / 10,000
      - 239
-     - 91.2 / 94.0 / 98.6
-     - 54.4 / 57.8 / 61.9
+     - 88.7 / 91.2 / 93.3
+     - 53.4 / 55.5 / 57.4
    * - ``rx_clk1``
      - 1,666 / 10,000
      - 239
-     - 87.1 / 89.9 / 91.1
-     - 52.3 / 55.0 / 56.2
+     - 88.4 / 90.8 / 93.0
+     - 53.0 / 55.1 / 57.1
    * - ``rx_clk2``
      - 1,666 / 10,000
      - 239
-     - 86.8 / 89.0 / 90.4
-     - 51.5 / 54.1 / 55.4
+     - 86.5 / 90.5 / 94.9
+     - 50.5 / 55.4 / 59.3
    * - ``rx_clk3``
      - 1,666 / 10,000
      - 239
-     - 88.8 / 90.7 / 92.9
-     - 53.7 / 55.4 / 57.1
+     - 89.2 / 91.7 / 94.7
+     - 53.4 / 55.7 / 58.5
    * - ``hclk``
      - 4,000 / 10,000
      - 126
-     - 74.6 / 77.9 / 83.1
-     - 46.4 / 49.8 / 54.7
+     - 74.0 / 76.1 / 78.6
+     - 44.9 / 47.0 / 49.6
 
 The TIE and AHB budgets below count from the mean arrival at the block's
 registers, so the top should balance its own tree to that mean. For
 example, the histogram block's registers on the TIE stream should see
-``core_clk`` 244 ps (SS) or 175 ps (FF) after it reaches the block's
-pin. In run r12's sign-off the registers at the TIE ports lay within
-12.4 ps (SS) and 8.7 ps (FF) of the mean, and sign-off's BUFx4 on every
-pin put the mean arrival 13.2 ps (SS) and 5.0 ps (FF) later than the
-table. The latest ``core_clk`` registers are those behind the edge
-records' write clock gate, 84 ps after the mean at SS, which is why the
-block misses its own skew target (see `Known limits`_).
+``core_clk`` 242 ps (SS) or 174 ps (FF) after it reaches the block's
+pin. In run r13's sign-off the registers at the TIE ports lay within
+11.2 ps (SS) and 7.8 ps (FF) of the mean, and sign-off's BUFx4 on every
+pin put the mean arrival 13.2 ps (SS) and 5.1 ps (FF) later than the
+table. The latest ``core_clk`` registers arrive 42.5 ps after the mean
+at SS.
 
 Lowest core clock
 ~~~~~~~~~~~~~~~~~
@@ -202,7 +200,7 @@ number and the offset given under `Known limits`_. The capture flops sit
 right behind the pins on their own short ``rx_clkN`` tree, and the table
 shows how much of the window the block itself uses.
 
-.. list-table:: Lane pin window, run r12, worst of the four lanes (ps)
+.. list-table:: Lane pin window, run r13, worst of the four lanes (ps)
    :header-rows: 1
 
    * - Corner
@@ -210,13 +208,13 @@ shows how much of the window the block itself uses.
      - Hold slack
      - Valid window the block needs at the pins
    * - SS
-     - +378.9
-     - +246.6
-     - 21 before to 103 after the edge
+     - +382.9
+     - +243.7
+     - 17 before to 106 after the edge
    * - FF
-     - +372.2
-     - +282.5
-     - 28 before to 68 after the edge
+     - +374.5
+     - +280.8
+     - 26 before to 69 after the edge
 
 The needed window includes the 50 ps setup and 8 ps hold uncertainty of
 ``rx_clkN``. It comes from ``make own-checks`` (``lane_capture``), which
@@ -224,9 +222,9 @@ times the 24 data pins of each lane into their capture flops against the
 400/350 ps window. ``make handoff`` now runs the same check on the final
 database and hands its reports over as views (``ssca_lanes*.rpt``, see
 `Hand-off views`_). The next table gives each lane from the merged report
-of run r12.
+of run r13.
 
-.. list-table:: Lane capture in mode func, run r12 (ps)
+.. list-table:: Lane capture in mode func, run r13 (ps)
    :header-rows: 1
 
    * - Lane
@@ -235,25 +233,25 @@ of run r12.
      - Capture-flop skew, SS / FF
      - ``rx_clkN`` insertion, SS / FF
    * - 0
-     - +383.4 / +372.2
-     - +246.7 / +283.2
-     - 1.3 / 1.7
-     - 121.0 / 70.1
+     - +385.8 / +375.5
+     - +247.7 / +283.6
+     - 0.6 / 0.7
+     - 118.1 / 68.1
    * - 1
-     - +378.9 / +372.6
-     - +250.5 / +285.7
-     - 1.6 / 1.4
-     - 116.9 / 67.5
+     - +392.2 / +378.2
+     - +244.5 / +281.6
+     - 0.9 / 1.0
+     - 117.2 / 67.8
    * - 2
-     - +395.2 / +379.2
-     - +248.1 / +283.2
-     - 0.8 / 0.6
-     - 113.9 / 66.0
+     - +395.3 / +380.4
+     - +246.3 / +281.4
+     - 1.4 / 1.3
+     - 115.9 / 68.1
    * - 3
-     - +381.9 / +373.8
-     - +246.6 / +282.5
-     - 1.1 / 0.9
-     - 117.9 / 68.4
+     - +382.9 / +374.5
+     - +243.7 / +280.8
+     - 2.0 / 1.8
+     - 119.7 / 69.6
 
 The slacks are the worst of the lane's 24 capture flops, with the OCV
 derate. Skew is the spread of the ``rx_clkN`` arrival across those flops
@@ -276,10 +274,10 @@ registers, as if the registers on both sides were clocked together. The
 hand-off constraints give the same budgets against the clock pins at
 each corner. For example, ``tie_ready`` may arrive 450 ps after the mean
 ``core_clk`` arrival, and the reference register sees ``core_clk``
-275.8 ps after the pin at SS (its late arrival, with the OCV derate), so
-the SS constraints hold an input delay of 725.8 ps.
+274.5 ps after the pin at SS (its late arrival, with the OCV derate), so
+the SS constraints hold an input delay of 724.5 ps.
 
-.. list-table:: Interface budgets, run r12 (ps)
+.. list-table:: Interface budgets, run r13 (ps)
    :header-rows: 1
 
    * - Ports
@@ -292,32 +290,32 @@ the SS constraints hold an input delay of 725.8 ps.
    * - ``tie_ready`` (input)
      - ``core_clk``
      - 450 / 0
-     - 725.8 / 237.9
-     - 643.4 / 167.4
-     - +107.3 / +56.6
-     - +325.4 / +18.8
+     - 724.5 / 236.5
+     - 642.2 / 166.1
+     - +97.7 / +59.3
+     - +323.6 / +18.3
    * - ``tie_valid``, ``tie_data`` (outputs)
      - ``core_clk``
      - 500 / 0
-     - 224.2 / -237.9
-     - 306.6 / -167.4
-     - +410.6 / +82.0
-     - +495.6 / +37.7
+     - 225.6 / -236.5
+     - 307.8 / -166.1
+     - +399.1 / +82.9
+     - +490.0 / +38.7
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready``, ``hresetn`` (inputs)
      - ``hclk``
      - 1,800 / 0
-     - 1,915.1 / 98.6
-     - 1,866.8 / 57.2
-     - +1,729.4 / +48.5
-     - +1,880.7 / +18.3
+     - 1,911.5 / 95.5
+     - 1,863.3 / 54.6
+     - +1,714.7 / +35.2
+     - +1,879.0 / +12.9
    * - ``hrdata``, ``hreadyout``, ``hresp`` (outputs)
      - ``hclk``
      - 1,800 / 0
-     - 1,685.0 / -98.6
-     - 1,733.2 / -57.2
-     - +1,947.3 / +92.1
-     - +2,022.0 / +43.6
+     - 1,688.5 / -95.5
+     - 1,736.7 / -54.6
+     - +1,946.9 / +93.9
+     - +2,021.2 / +45.7
 
 Output delays at the pin are the budget minus the arrival, so a negative
 minimum means the output must hold past the clock edge at the pin. Every
@@ -325,7 +323,7 @@ port is specified with a BUFx4 driving it and 5 fF of load. The slacks
 are the worst of each group under the hand-off constraints of mode func
 on the final netlist and its SPEF, one corner a session
 (``scripts/port_slack.tcl``). ``tie_ready`` has the least setup margin,
-107 ps at SS, so the top must keep within its 450 ps. ``htrans[0]`` drives nothing, because the slave reads only
+98 ps at SS, so the top must keep within its 450 ps. ``htrans[0]`` drives nothing, because the slave reads only
 ``htrans[1]``, and is left out of the slacks.
 
 Resets
@@ -386,7 +384,7 @@ those on ``rx_clkN`` and ``hclk`` included. Each ``scan_in`` and
 each inside one clock domain, so they need no lockup latches. ASAP7's
 scan flop has only a QN output, so a chain of odd length inverts.
 
-.. list-table:: Scan chains, run r12
+.. list-table:: Scan chains, run r13
    :header-rows: 1
 
    * - Chains
@@ -438,7 +436,7 @@ are the lower or left edge of the first strap, from the die origin.
      - 11, from y = 6.56 um
      - 11, from y = 3.36 um
 
-.. list-table:: Power, run r12, TT, bench run ``test=workload`` (estimate)
+.. list-table:: Power, run r13, TT, bench run ``test=workload`` (estimate)
    :header-rows: 1
 
    * - Part
@@ -450,16 +448,16 @@ are the lower or left edge of the first strap, from the die origin.
    * - Registers
      - 17.6
    * - Combinational logic
-     - 18.7
+     - 18.9
    * - Total, leakage 2.8 mW of it
-     - 135.2
+     - 135.5
 
 That is about 190 mA from the 0.7 V supply. The SRAM figure is what the
 macros' Liberty gives at the workload's activity plus the specification's
 fixed macro power (2.0 mW for each 256x64 SRAM, 1.2 mW for each other
 macro), so the total is an estimate. The static IR drop may be 2.5% on
-each rail. Fed along the M9 straps, the block drops 10.5 mV (1.51%) on
-VDD and 11.5 mV (1.65%) on VSS at this power, worst at the ``core_clk``
+each rail. Fed along the M9 straps, the block drops 10.3 mV (1.47%) on
+VDD and 11.9 mV (1.70%) on VSS at this power, worst at the ``core_clk``
 buffer that feeds the south macro row, at (138.7, 34.0) um. The top's own drop down to the M9 straps comes
 on top of that.
 
@@ -480,7 +478,7 @@ Hand-off views
 ``make handoff`` builds the views of one run's final database in
 ``build/handoff/``, from ``build/flow/results/asap7/ssca/FLOW_VARIANT``
 (``make handoff FLOW_VARIANT=close3``) and ``RUN`` names the run in the
-views (``make handoff RUN=r12``). On run r12 it took 25 minutes with two
+views (``make handoff RUN=r13``). On run r13 it took 23 minutes with two
 OpenROAD sessions at a time, each on one thread and at most 2.4 GB,
 beside the whole sign-off run and the own checks. ``HANDOFF_JOBS=1``
 runs one session at a time, which took 28 minutes on run base beside a
@@ -532,8 +530,8 @@ without ``set_driving_cell``, because ``write_timing_model`` counts a
 port's driving cell into every arc that starts there. They hold no OCV
 derate, so the top applies its own. Like every timing view here they rest
 on the SRAMs' typical-only Liberty, so their figures are estimates. As a
-check on run r12, the ``tie_valid`` clock-to-output (rising) at 1.44 fF
-reads 383.4 ps in the SS model and 244.7 ps in the FF model.
+check on run r13, the ``tie_valid`` clock-to-output (rising) at 1.44 fF
+reads 392.1 ps in the SS model and 250.3 ps in the FF model.
 
 The project's constraints count the TIE, AHB and scan budgets from the
 mean clock arrival, which only a timing session on the routed block can
@@ -555,7 +553,7 @@ repeat that comparison.
 The lane reports are made by the scripts of ``make own-checks``
 (``lane_capture.tcl`` and ``lane_table.py``) on the final database with
 its own SPEF (``6_final.spef``), so that they match the own checks line
-for line. On run r12 that SPEF and ``ssca_ss.spef`` differ only in the
+for line. On run r13 that SPEF and ``ssca_ss.spef`` differ only in the
 date in their headers. A lane session that fails, and a capture flop or
 lane clock that misses the window or its targets, fail ``make handoff``
 like any other step.
@@ -586,17 +584,9 @@ capacity. With the lanes at 600 MHz, edges are refused only while
 high. ``ID[7:0]`` reads SLOTS. The lanes are timed at
 600 MHz only.
 
-Run r12 is not signed off: its whole sign-off run ends ``SIGNOFF FAIL``.
-Setup and hold in both modes at SS and FF, slew, capacitance, clock
-slew, static drop, power, grid, placement, drc, lvs, gate-level
-simulation, equivalence with the synthesized netlist and crossings pass.
-Sign-off's ``routing`` check fails on one M2 spacing marker between a
-scan net and the east edge of an SRAM, inside the block. Sign-off's
-``rtl`` check leaves registers of the repack and the edge queue without
-a partner and reports the registers that they feed as differing (README,
-section Status). The block's own check measures 98.9 ps of ``core_clk``
-skew at SS against the 80 ps target, from the edge records' registers
-behind their write clock gate; their late arrival is in the clock table
-and the timing models, and the block's timing passes with it. Release
-1.0 (run release, of the RTL before the current one) remains the latest
-release.
+Run r13 is signed off: its whole sign-off run ends ``SIGNOFF PASS``
+with nothing pending, and every own check passes. Hold has the least
+margin, +4.9 ps at FF, on a scan path between two registers of the
+repack's reference ring. Release 1.0 (run release, of the RTL before the
+current one) remains the latest release until run r13's views are
+released.

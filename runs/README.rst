@@ -372,3 +372,13 @@ stage says otherwise.
      - 1 after 25 passes; none beyond a stock block's at sign-off
      - 19,124 (sign-off cell area); 137,731 cells
      - r12.rst
+   * - r13 (clean checkout of 95a4133: array flops named by word and bit, own feeds for distant gated regions, M3 blocked beside SRAM side edges)
+     - 047bbf0, 3
+     - synthesis to GDS (3 h 6 min), whole ``signoff run --record`` (``SIGNOFF PASS``), own checks (all pass; core_clk skew 54.8 ps at SS), ``make handoff``; a trial tree with BUFx24 feeds from the same placement (skew 61.2 ps at the tree step, reverted)
+     - +0.026 (sign-off)
+     - 0
+     - +0.0049 (sign-off)
+     - 0 (M2 54.4%)
+     - 0 after 5 passes; none beyond a stock block's at sign-off
+     - 19,187 (sign-off cell area); 137,750 cells
+     - r13.rst

@@ -11,90 +11,70 @@ AHB-Lite slave sets it up and reads its counters and its edge and TIE
 records. The core runs at 900 MHz at SS (0.63 V, 100 C) and holds 18 SRAM
 macros.
 
-![Routed layout of run r12](runs/r12.png)
+![Routed layout of run r13](runs/r13.png)
 
 ## Status
 
-The block is **not signed off**. Run r12 (`runs/r12.rst`) laid out the
-RTL on main, with the revision that mends the cases in which the block
-lost or refused edges, failed to lock or fitted its first profile over
-the loop's pull-in (`doc/design_review.rst`, section Revision after
-layout), from a clean checkout to GDS. Its whole sign-off run ends
-`SIGNOFF FAIL`: `routing` fails on the one
-marker that detailed routing left, `rtl` is open, and the other 25
-checks pass. The routing marker has been listed in `signoff/pending`
-since, and `routing` run again alone now reads `OPEN`. Of the own
-checks, the core_clk skew at SS misses its target.
+The block is **signed off**. Run r13 (`runs/r13.rst`) laid out the RTL
+on main from a clean checkout to GDS, and its whole sign-off run ends
+`SIGNOFF PASS` with 27 checks passed and nothing in `signoff/pending`.
+Every own check passes too (`make own-checks`). Against run r12, the
+first layout of the revised RTL, three items were mended in synthesis
+and the flow, with the RTL unchanged:
 
-Three items stay open, each in `signoff/pending` with its figure:
-
-- Sign-off's `rtl` check leaves 452 registers of the RTL without a
-  partner on the final database (459 already on the floorplan database,
-  before any scan stitching) and reports 885 of 16,169 registers as
-  differing, all through those
-  (the repack's reference ring, its batch index and the edge queue's
-  ordering flags). The 163 outputs are proved, and `equiv` and the
-  gate-level bench pass. The cause is not found. On the netlist before
-  the revision the same check passed once the scan inputs were put back
-  on D; on this netlist that copy fails alike (`make own-checks`), so
-  it no longer stands in.
-- core_clk skew is 98.9 ps at SS against 80 ps (78.8 ps at FF): 168
-  registers behind the edge records' write clock gate arrive up to
-  347.2 ps, where the earliest register arrives at 248.3 ps. Their
-  region buffer is fed over 132 um from the gate, with two buffer levels
-  below it. Insertion stays within 350 ps.
-- Detailed routing left one marker after its 25 passes: an M2 spacing
-  of 15 nm between the line end of a scan net's jog and the east edge of
-  the SRAM `g_bank[4]`, which sign-off's `routing` check fails (DRC and
-  LVS pass). Routing that net again on the routed database
-  (`flow/route_markers.tcl`, in the build at commit 1928617) stopped
-  with DRT-1231 after two passes over the whole block, so that script is
-  outside the build and the marker stands.
+- Synthesis names the flops of the RTL's unpacked arrays by word and bit
+  (`tref_ring[5][46]`), as sign-off's `rtl` check reads the RTL, so
+  that check now pairs every register and passes on the final database.
+- Each region of a clock gate that lies more than 100 um from the gate
+  gets a feed of its own with repeaters. core_clk skew fell from 98.9 ps
+  to 54.8 ps at SS.
+- M3 is blocked over the tracks next to the SRAMs' side edges on which a
+  via to M2 would break the spacing to the macro. Detailed routing ended
+  with no marker.
 
 **Release 1.0** stays the latest release: commit 0d99733, RTL 90858af,
 hand-off views of run release, not signed off (`runs/release.rst`).
-Run r12 is not released, since `routing`, `rtl` and the core_clk skew
-are open.
+Run r13's views are not released yet.
 
 Timing figures rest on the SRAMs' typical-only Liberty files and are
 estimates.
 
-| Target | Limit | Run r12 |
+| Target | Limit | Run r13 |
 |---|---|---|
 | Sustained throughput (workload run) | at least 2.4 values/ns | 2.4010 |
 | Capacity (all rx clocks at 1.111 ns) | at least 2.65 values/ns | 2.6991 |
 | Bench runs, mutants, coverage | 12 of 12; signoff's bars | pass (mutants 30 of 30 and 18 of 20, lines 99.0%, branches 97.9%) |
-| Cells | ceiling 144,000 synthesized, buffers and ties aside | 127,647 (137,731 with them) |
+| Cells | ceiling 144,000 synthesized, buffers and ties aside | 127,600 (137,750 with them) |
 | Die area | 51,310 to 51,325 um2 | 51,317 um2 (284.526 x 180.36 um) |
-| SLVT share, final utilization | at most 25%, 70% | 19.37%; 56.42% |
-| core_clk insertion, SS / FF | 350 ps | 347.2 / 249.2 ps |
-| core_clk skew, SS / FF | 80 ps | **98.9** / 78.8 ps (fails at SS) |
-| rx_clk insertion, capture-flop skew, SS / FF | 150 ps, 20 ps | at most 126.0 / 73.8 ps; at most 1.7 ps |
-| Lane pin window, both modes, SS and FF | met | worst +372.2 ps setup, +246.6 ps hold |
-| Global routing overflow | none | none (M2 53.9% used) |
-| Detailed routing markers | none | **1** after 25 passes (1 h 24 min, 46.6 GB) |
-| Setup and hold, both modes, SS and FF (extracted) | met | met (worst setup +25.0 ps at SS, hold +2.5 ps at FF) |
-| Shift hold of `scan_en` at every SE pin, FF | met | met (no hold path in mode shift under +2.5 ps at FF) |
-| Slew, capacitance, clock slew | limits, 60 ps at TT | no pin over (clock slew 39.6 ps) |
+| SLVT share, final utilization | at most 25%, 70% | 19.78%; 56.55% |
+| core_clk insertion, SS / FF | 350 ps | 303.9 / 212.2 ps |
+| core_clk skew, SS / FF | 80 ps | 54.8 / 42.7 ps |
+| rx_clk insertion, capture-flop skew, SS / FF | 150 ps, 20 ps | at most 119.7 / 69.6 ps; at most 2.0 ps |
+| Lane pin window, both modes, SS and FF | met | worst +374.5 ps setup, +243.7 ps hold |
+| Global routing overflow | none | none (M2 54.4% used) |
+| Detailed routing markers | none | none after 5 passes (1 h 48 min, 47.0 GB) |
+| Setup and hold, both modes, SS and FF (extracted) | met | met (worst setup +26.4 ps at SS, hold +4.9 ps at FF) |
+| Shift hold of `scan_en` at every SE pin, FF | met | met (no hold path in mode shift under +4.9 ps at FF) |
+| Slew, capacitance, clock slew | limits, 60 ps at TT | no pin over (clock slew 34.1 ps) |
 | Supply grid, wells | in one piece, taps within 30 um | passes (taps within 12.4 um) |
-| Static IR drop | 2.5% per rail | 1.51% (VDD, 10.5 mV), 1.65% (VSS, 11.5 mV) |
+| Static IR drop | 2.5% per rail | 1.47% (VDD, 10.3 mV), 1.70% (VSS, 11.9 mV) |
 | DRC | no class beyond a stock block's | none beyond a stock block's (the deck ran on 111 of the die's 551 windows) |
-| LVS shorts and opens, router's check of the final wires | none | LVS: none; router's check: **1** M2 spacing marker (fails) |
-| RTL equivalence | proved | `rtl` fails on 885 of 16,169 registers (open); `equiv` passes |
-| Power (bench workload, TT) | none | 135.2 mW (estimate) |
-| Whole sign-off run | SIGNOFF PASS | `SIGNOFF FAIL`: 25 checks pass, `routing` fails, `rtl` open |
+| LVS shorts and opens, router's check of the final wires | none | none |
+| RTL equivalence | proved | `rtl` and `equiv` pass (59 of 16,652 register next states in `rtl` rest on random runs) |
+| Power (bench workload, TT) | none | 135.5 mW (estimate) |
+| Whole sign-off run | SIGNOFF PASS | `SIGNOFF PASS`: 27 checks pass |
 
 ## RTL freeze
 
 The RTL was frozen at commit 90858af with SLOTS = 3 and laid out up to
 run r11. The revision above changes it, each change with a failing
-bench check named in its commit, and run r12 laid it out. Its synthesis
-has 137,731 cells and 25,577 um2 of area (134,000 cells and 25,220 um2
-before the revision), 8,707 um2 of it in the 18 SRAMs. The outline
+bench check named in its commit, and runs r12 and r13 laid it out. Its
+synthesis has 137,750 cells and 25,582 um2 of area (134,000 cells and
+25,220 um2 before the revision), 8,707 um2 of it in the 18 SRAMs. The outline
 stays as derived in the specification (section Floorplan): die
 284.526 x 180.36 um, core 280.206 x 176.04 um from (2.16, 2.16), 1.59:1.
 That was 50.9% utilization for run close's synthesized netlist and
-53.2% once the scan swap had made every flop a scan flop; run r12's
+53.2% once the scan swap had made every flop a scan flop; run r13's
 floorplan reports 54.2%. An RTL change needs a reason from a report, a
 review or a failing test, named in its commit. SLOTS = 5 is outside the
 range that works (specification, section Sizing).
@@ -124,20 +104,20 @@ block off. It also uses OpenROAD-flow-scripts with its ASAP7 platform
 `make own-checks`, Icarus Verilog 13 (the four-state reset simulation
 needs its handling of the cells' timing-check signals).
 
-Detailed routing of the whole block peaked at 46.6 GB on 8 threads in
-run r12 (46.3 GB in run release, 46.1 GB in r11 and close3, 45.6 GB in
-run close, 44 GB on 10 threads in run base). The memory grows with the
+Detailed routing of the whole block peaked at 47.0 GB on 8 threads in
+run r13 (46.6 GB in r12, 46.3 GB in run release, 46.1 GB in r11 and
+close3, 45.6 GB in run close, 44 GB on 10 threads in run base). The memory grows with the
 routed share of the first iteration, not with the thread count. A
 machine of 47 GB therefore needs swap besides: `make route` stops at
 once with a message when memory and swap together are under 56 GB. We
 added a 32 GB swap file outside the checkout for it; it was empty each
-time we looked during the routing of close2, close3, release, r11 and
-r12. On such a machine run r12 took 2 h 6 min from a clean checkout to
-the GDS (run r11 4 h 30 min, with two more hours of detailed routing)
-and its whole sign-off run 52 minutes. Routing again the nets of a
-router's marker (`make route-markers`) and the ECO's second stage
-(`ECO_REROUTE=1`) need as much memory again, since the router's first
-iteration walks the whole block.
+time we looked during the routing of close2, close3, release, r11, r12
+and r13. On such a machine run r13 took 3 h 6 min from a clean checkout
+to the GDS (run r12 2 h 6 min), and its whole sign-off run 40 minutes
+beside the own checks, the hand-off and a CI run. Routing again the nets
+of a router's marker (`flow/route_markers.tcl`, outside the build) and
+the ECO's second stage (`ECO_REROUTE=1`) need as much memory again,
+since the router's first iteration walks the whole block.
 
 ## Commands
 
@@ -154,7 +134,6 @@ It is also `make test`. Other targets:
 | `make check-place` | Placement, then the constraint and floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `route` | Clock tree and routing |
-| `make route-markers` | Routes again each net that detailed routing left with a marker (`flow/route_markers.tcl`); with no marker it passes the routed database on |
 | `make eco` | The scripted ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps, replayed on a fresh read of the routed database (`flow/eco_apply.tcl`); with `ECO_REROUTE=1` also cells added and moved, with a local reroute |
 | `make final` | The final database with GDS, from the ECO's result |
 | `make signoff` | The whole flow to GDS, `signoff run` whole with our own checks beside it; fails if any fails |
@@ -171,11 +150,11 @@ rx_clk insertion (`lane_capture.tcl`, `lane_table.py`), the rows and
 pins of the final database (`check_floorplan.py`), SLVT share and
 utilization (`cell_usage.py`), a scan shift through all 16 chains
 (`tests/scan_shift`) and a four-state reset simulation
-(`tests/reset_sim`). They also run sign-off's `rtl` check on a copy of
-the final database with every scan input back on D (`scan_unstitch.tcl`,
-`rtl_result.py`): on the netlist before the revision that copy passed
-where the stitched database failed (`runs/rtl_stitch.rst`); on run r12
-it fails like the check itself (`runs/r12.rst`).
+(`tests/reset_sim`).
+
+`flow/route_markers.tcl` routes again each net that detailed routing
+left with a marker, on the routed database. It is outside the build and
+ran as a stage of it at commit 1928617 (`runs/r12.rst`).
 
 ## Hand-off views
 
@@ -189,22 +168,8 @@ so the FF SPEF is the same extraction as the SS one.
 
 ## Open items
 
-Each open item stands in `signoff/pending` with its figure. What main
-leaves:
+`signoff/pending` is empty. What main leaves:
 
-- Sign-off's `rtl` check: 885 of 16,169 registers differ on run r12's
-  final database, all through registers that it leaves without a
-  partner, from the floorplan database on (`runs/r12.rst`). The cause
-  is not found, and no own check stands in.
-- core_clk skew at SS is 98.9 ps against 80 ps (own check
-  `clock_tree`), from one region of the edge records' write clock gate
-  that is fed across the die. The mend is in the tree builder and needs
-  the block routed again.
-- One M2 spacing marker at the east edge of the SRAM `g_bank[4]`
-  (sign-off `routing`). The router's incremental repair of the net
-  stopped with DRT-1231 on a pin of another net (`runs/r12.rst`); the
-  remedy that `signoff help closing` gives for it, destroying the wires
-  of the nets named and routing again, is not tried yet.
 - The lane offset across a restart holds three windows at any phase
   only at 900 MHz, with no margin (specification, Merge and acceptance;
   integration notes, Lowest core clock). A lane that lags the others by
@@ -224,12 +189,12 @@ leaves:
   been seen to finish. Its first stage (threshold-voltage swaps,
   replayed on the routed database) is in `make final` since commit
   3a093ec, and found nothing to repair in close2, close3, release,
-  r11 or r12. No other ECO script or patch has been written for a
+  r11, r12 or r13. No other ECO script or patch has been written for a
   layout of this RTL.
-- Hold was met with +2.5 ps at FF in run r12. A top that times the
+- Hold was met with +4.9 ps at FF in run r13. A top that times the
   block flat may read hold inside it a few ps worse than the block
   alone, so the integration notes ask for flat hold timing across it.
-- The worst static drop, 1.65% on VSS, is at the core_clk buffer of the
+- The worst static drop, 1.70% on VSS, is at the core_clk buffer of the
   south SRAM row's feed (`clkbuf_core_macro_0`).
 - The 706 clock nets that reach registers ran 98% on M2 and M3 in run
   release: the global router keeps only the nets between clock buffers
