@@ -347,10 +347,10 @@ foreach iterm $gates {
         set region_name ${name}_region_$region
 
         # Feed of a distant region
-        # A region more than 100 um from its gate gets a net of its own, with repeaters at most 100 um apart.
-        # In run r12 region 0 of the records' write gate, 150 um away, shared one long net with two near
-        # regions. Its buffer took the clock 25 ps after theirs, on a slow edge that cost it another 6 ps,
-        # and its registers came up to 50 ps after the rest of the gate's.
+        # A region more than 100 um from its gate gets a net of its own, with BUFx16f repeaters at most 100 um
+        # apart. On a long net shared with near regions its buffer takes the clock late and on a slow edge.
+        # The trunk's BUFx24 every 110 um does worse here, because the longer star on the gate's root net
+        # draws a repair buffer in the tree step.
         set feed_net $gate_root_net
         set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
         set spans [expr {int(ceil($distance / (100.0 * $dbu)))}]

@@ -1,10 +1,10 @@
 # M3 blockages beside the SRAMs' east and west edges
 
-# A via from M3 down to M2 on a track this close to a macro breaks the M2 spacing to the macro's obstruction,
-# so the router must never need one there. In run r12 it left such a via on the first M3 track east of a 256x64
-# SRAM, 29 nm from its edge, where the tracks beyond were taken. Blocking M3 over those tracks keeps the wires,
-# and so their vias, on tracks farther out. The blockage ends at the blocked track's far wire edge, which leaves
-# the next track at exactly the M3 spacing.
+# A via from M3 down to M2 on a track this close to a macro breaks the M2 spacing to the macro's obstruction.
+# The first M3 track beside a 256x64 SRAM lies 27 to 29 nm out, and where the tracks beyond are taken the
+# router can leave such a via there. Blocking M3 over those tracks keeps the wires, and so their vias, on
+# tracks farther out. The blockage ends at the blocked track's far wire edge, which leaves the next track at
+# exactly the M3 spacing.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

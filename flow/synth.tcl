@@ -21,9 +21,8 @@ proc synth {args} {
 
 # Unpacked arrays that slang reads as memories by default, as {module array words width}. The flow reads them
 # as plain registers (SYNTH_SLANG_ARGS), which flattens each array into one vector with word 0 at the top.
-# Sign-off's rtl check reads the RTL with memories, whose words come out as array[word][bit]. Under the
-# flattened names it could not pair the repack's tref_ring or the edge queue's slot_at and flags, and failed
-# on every register that they feed.
+# Sign-off's rtl check reads the RTL with memories and names their flops array[word][bit], so the flops get
+# the same names here, or the check cannot pair them.
 proc memory_arrays {} {
   set cells [concat {*}[lmap cell [get_liberty_cell_names] {list --blackboxed-module $cell}]]
   yosys design -push

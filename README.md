@@ -18,19 +18,7 @@ macros.
 The block is **signed off**. Run r13 (`runs/r13.rst`) laid out the RTL
 on main from a clean checkout to GDS, and its whole sign-off run ends
 `SIGNOFF PASS` with 27 checks passed and nothing in `signoff/pending`.
-Every own check passes too (`make own-checks`). Against run r12, the
-first layout of the revised RTL, three items were mended in synthesis
-and the flow, with the RTL unchanged:
-
-- Synthesis names the flops of the RTL's unpacked arrays by word and bit
-  (`tref_ring[5][46]`), as sign-off's `rtl` check reads the RTL, so
-  that check now pairs every register and passes on the final database.
-- Each region of a clock gate that lies more than 100 um from the gate
-  gets a feed of its own with repeaters. core_clk skew fell from 98.9 ps
-  to 54.8 ps at SS.
-- M3 is blocked over the tracks next to the SRAMs' side edges on which a
-  via to M2 would break the spacing to the macro. Detailed routing ended
-  with no marker.
+Every own check passes too (`make own-checks`).
 
 **Release 1.0** stays the latest release: commit 0d99733, RTL 90858af,
 hand-off views of run release, not signed off (`runs/release.rst`).
