@@ -25,11 +25,13 @@ place:
 cts:
 	$(ORFS) cts
 
-# Detailed routing of the whole block peaks at about 45 GB on 8 threads (run base), so the route step
-# stops at once on a machine without that much memory and swap.
-ROUTE_MEMORY_GB = 56
+# Detailed routing runs on jemalloc (flow/config.mk). It peaked at 40.9 GB on 8 threads in run r14, so the
+# route step stops at once without the library, or on a machine with less memory and swap than that and a margin.
+export JEMALLOC_LIB ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_MEMORY_GB = 45
 
 route:
+	@test -r $(JEMALLOC_LIB) || { echo "route: $(JEMALLOC_LIB) is missing (Debian's libjemalloc2)"; exit 1; }
 	@awk -v need=$(ROUTE_MEMORY_GB) '/^(MemTotal|SwapTotal):/ { kb += $$2 } \
 		END { if (kb < need * 1048576) { printf "route: detailed routing needs %d GB of memory and swap, this machine has %.0f GB\n", need, kb / 1048576; exit 1 } }' /proc/meminfo
 	$(ORFS) route

@@ -123,6 +123,13 @@ export DETAILED_ROUTE_END_ITERATION = 25
 # M3 tracks too close to an SRAM's side edge for a via to M2 are blocked before global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/macro_edges.tcl
 
+# The detailed router runs on jemalloc (Debian's libjemalloc2), which gives freed memory back to the system.
+# On the C library's allocator its process grew to 47.0 GB on 8 threads (run r13). flow/route_allocator.tcl
+# stops the step unless the library is loaded; the ECO's sessions (ORFS target run) run on it too.
+export JEMALLOC_LIB ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+do-5_2_route run: export LD_PRELOAD = $(JEMALLOC_LIB)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_allocator.tcl
+
 # Final report
 # The flow's own static IR analysis stops the final stage, before the GDS, on any supply piece that is cut
 # off. The drop and the grid's connectivity are judged by sign-off, so the flow leaves them out.

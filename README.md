@@ -92,20 +92,23 @@ block off. It also uses OpenROAD-flow-scripts with its ASAP7 platform
 `make own-checks`, Icarus Verilog 13 (the four-state reset simulation
 needs its handling of the cells' timing-check signals).
 
-Detailed routing of the whole block peaked at 47.0 GB on 8 threads in
-run r13 (46.6 GB in r12, 46.3 GB in run release, 46.1 GB in r11 and
-close3, 45.6 GB in run close, 44 GB on 10 threads in run base). The memory grows with the
-routed share of the first iteration, not with the thread count. A
-machine of 47 GB therefore needs swap besides: `make route` stops at
-once with a message when memory and swap together are under 56 GB. We
-added a 32 GB swap file outside the checkout for it; it was empty each
-time we looked during the routing of close2, close3, release, r11, r12
-and r13. On such a machine run r13 took 3 h 6 min from a clean checkout
-to the GDS (run r12 2 h 6 min), and its whole sign-off run 40 minutes
-beside the own checks, the hand-off and a CI run. Routing again the nets
-of a router's marker (`flow/route_markers.tcl`, outside the build) and
-the ECO's second stage (`ECO_REROUTE=1`) need as much memory again,
-since the router's first iteration walks the whole block.
+The detailed router runs on jemalloc, from Debian's package
+`libjemalloc2`, which `flow/config.mk` preloads for the router and the
+ECO's sessions; `flow/route_allocator.tcl` stops routing if it is not
+loaded. The router keeps each finished clip's work until its whole batch
+of clips is written back, and jemalloc gives that memory back to the
+system after each batch. In run r14 detailed routing peaked at 40.9 GB
+on 8 threads, with no swap used. On the C library's allocator the same
+routing grew to 47.0 GB in run r13, since freed memory stayed with the
+process, so a machine of 47 GB could not route the block without swap.
+`make route` stops at once with a message when the library is missing
+or memory and swap together are under 45 GB. Run r14's stages took
+about 4 h 50 min on 8 threads without synthesis, 3 h 17 min of it in detailed
+routing, and `make signoff` from the routed database 1 h 19 min.
+Routing again the nets of a router's marker (`flow/route_markers.tcl`,
+outside the build) and the ECO's reroute (`ECO_REROUTE=1`) start the
+detailed router on the whole block, with about as much memory as the
+route step.
 
 ## Commands
 
