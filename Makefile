@@ -11,7 +11,7 @@ RESULTS = $(WORK_HOME)/results/asap7/ssca/$(FLOW_VARIANT)
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route eco final signoff own-checks handoff cases check-place test early
+.PHONY: synth floorplan place cts route eco eco-trial final signoff own-checks handoff cases check-place test early
 
 synth:
 	$(ORFS) synth
@@ -37,13 +37,28 @@ route:
 	$(ORFS) route
 
 # ECO on the routed database (flow/eco.tcl): threshold-voltage swaps against extracted parasitics, which need no
-# new wires, and, with ECO_REROUTE=1, repairs that add and move cells with a local reroute. Its result replaces
-# the routed database that the final stage reads.
+# new wires, and, with ECO_REROUTE=1, sizing and hold cells, whose nets are routed again in a process of its
+# own (flow/eco.sh). Its result replaces the routed database that the final stage reads.
 eco: route
 	if [ ! -e $(RESULTS)/5_4_eco.odb ] || [ $(RESULTS)/5_3_fillcell.odb -nt $(RESULTS)/5_4_eco.odb ]; then \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+		flow/eco.sh $(RESULTS) $(ORFS) || exit 1; \
 		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
 	fi
+
+# The ECO's second stage run on a copy of the routed database (variant eco_trial), with ECO_REROUTE=1 and a
+# setup margin wider than the routed block has, so that the stage has cells to size and add and nets to route.
+# Its report is build/flow/reports/asap7/ssca/eco_trial/5_4_eco.rpt.
+ECO_TRIAL_MARGIN ?= 40
+ECO_TRIAL = $(WORK_HOME)/results/asap7/ssca/eco_trial
+
+eco-trial: route
+	rm -rf $(ECO_TRIAL) $(WORK_HOME)/reports/asap7/ssca/eco_trial $(WORK_HOME)/logs/asap7/ssca/eco_trial \
+		$(WORK_HOME)/objects/asap7/ssca/eco_trial
+	mkdir -p $(ECO_TRIAL)
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(ECO_TRIAL)/
+	flow/eco.sh $(ECO_TRIAL) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+		DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco_trial NUM_CORES=$(NUM_CORES) \
+		ECO_REROUTE=1 ECO_SETUP_MARGIN=$(ECO_TRIAL_MARGIN)
 
 final: eco
 	$(ORFS) finish

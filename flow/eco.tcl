@@ -1,5 +1,6 @@
 # ECO on the routed block against extracted parasitics: threshold-voltage swaps on the wires as they are, then,
-# only if misses remain, sizing, buffers and hold cells with a local reroute
+# only if the asked margins are not met and ECO_REROUTE=1, sizing and hold cells, whose nets flow/eco_route.tcl
+# routes again. flow/eco.sh runs the sessions in turn.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -9,48 +10,11 @@ set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set report_file $::env(REPORTS_DIR)/5_4_eco.rpt
 set report [open $report_file w]
 
-# Extracted parasitics
-# The platform has one set of extraction rules, so both corners read the same SPEF.
-proc extract_both_corners {spef_file} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef_file
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef_file
-    }
-}
+source [file join $project_dir flow eco_common.tcl]
 
-# Worst slacks are over both corners: setup binds at SS and hold at FF.
-proc figures {label} {
-    global report
-    set lines [list "== $label"]
-    lappend lines [format "setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
-        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-        [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
-    lappend lines "slew violations [sta::max_slew_violation_count]  capacitance violations\
-        [sta::max_capacitance_violation_count]"
-    puts $report [join $lines \n]
-    flush $report
-    puts [join $lines \n]
-}
-
-extract_both_corners $::env(OBJECTS_DIR)/5_4_eco_before.spef
-
-# Port budgets follow the routed tree, so the constraints are read again on the extracted clock. The scan
-# ports then get the same budget from the same mean arrival as in the shift constraints, whose hold at the
-# first flop of each chain run base missed once the flow's older reference had moved.
-set ::clock_tree_built 1
-read_sdc $::env(SSCA_SDC)
-# On extracted wires the flow's extra uncertainty at the SRAM clock pins and the edge queue's compare flags has
-# served its purpose, so they go back to the specification's 8 ps and 30 ps, as in the sign-off constraints.
-set_clock_uncertainty -hold 8 [get_pins "*/u_macro/clk */u_macro/rclk */u_macro/wclk"]
-set_clock_uncertainty -setup 30 [get_pins track/edge_queue/flags*/CLK]
+extract_both_corners $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(OBJECTS_DIR)/5_4_eco_before.spef
+eco_constraints
 figures "before, flow constraints"
-
-proc misses {} {
-    expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
-        || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}
-}
 
 # Stage one: threshold-voltage swaps, which need no new wires
 # ASAP7's LVT and SLVT cells of one function have the same outline and pins (their LEFs differ only in the
@@ -64,11 +28,6 @@ proc misses {} {
 set before_swaps {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before_swaps [$inst getName] [[$inst getMaster] getName]
-}
-# ECO_SETUP_MARGIN (ps) asks for more setup slack than the 5 ps default.
-set setup_margin 5
-if {[info exists ::env(ECO_SETUP_MARGIN)]} {
-    set setup_margin $::env(ECO_SETUP_MARGIN)
 }
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
@@ -112,14 +71,12 @@ for {set round 0} {$round < 8 && [sta::worst_slack_cmd min] < 0} {incr round} {
 puts $report "== $hold_swaps cells taken from SLVT to LVT for hold"
 figures "after the threshold swaps (same wires)"
 
-# The second stage is run only on request (ECO_REROUTE=1): its reroute costs about as much time and memory as
-# the router's first passes over the whole block (see runs/), and it was not yet seen to finish.
+# The second stage is run only on request (ECO_REROUTE=1), since its reroute starts the detailed router on the
+# whole block, with as much memory as the route step.
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "1"}]
-if {![misses] || !$reroute} {
-    # This session's wires are not written back. In close2 the database written here held less than half the
-    # wire data of the routed one (dbWire lengths 7,118,766 against 15,847,647) after extraction, which drops
-    # the router's patches, and its GDS drew 32,276 via-enclosure markers. The swaps are listed instead and
-    # replayed by flow/eco_apply.tcl on a fresh read of the routed database.
+if {![short] || !$reroute} {
+    # The swaps are listed and replayed by flow/eco_apply.tcl on a fresh read of the routed database, which
+    # stops if any wire length changes.
     set swap_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
     set channel [open $swap_file w]
     set swaps 0
@@ -142,10 +99,10 @@ if {![misses] || !$reroute} {
     } else {
         file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
     }
-    if {[misses]} {
-        puts $report "== misses left, and the second stage was not asked for (ECO_REROUTE=1)"
+    if {[short]} {
+        puts $report "== short of the margins, and the second stage was not asked for (ECO_REROUTE=1)"
     } else {
-        puts $report "== no miss left"
+        puts $report "== margins met"
     }
     puts $report "== no cell added or moved, no net rerouted"
     close $report
@@ -163,12 +120,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 
 # Functional repairs
-# Every failing endpoint is worked on, and setup aims 15 ps past zero, since the new wires are only
-# estimated until the reroute.
+# Every failing endpoint is worked on, and setup aims at least 15 ps past zero, or further where a wider margin
+# was asked, since the new wires have no extracted parasitics until the reroute.
+#
+# On a routed block the resizer builds a net's buffer tree from the global router's routes, which this session
+# reads from the database's guides, and for some nets these reach only part of the pins: repair_design stops
+# with RSZ-0074 on the first such net (track/repack/tracker/_06899_, 1 of 4 pins) before it repairs anything.
+# So the stage repairs by sizing, pin swaps and threshold swaps for setup and by hold cells, which need no
+# tree, and keeps every other net's topology: no rebuffering, cloning or buffer removal. repair_design runs
+# only if slew or capacitance misses, and then meets the same limit.
 set ::env(TNS_END_PERCENT) 100
-set ::env(SETUP_SLACK_MARGIN) 15
-repair_design_helper
-repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) [expr {max(15, $setup_margin)}]
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    repair_design_helper
+} else {
+    puts $report "== no slew or capacitance miss, so repair_design was not run"
+}
+repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing_helper -hold
 figures "after the functional repairs (SPEF of the old wires)"
 
@@ -215,7 +183,7 @@ flush $report
 
 global_route -end_incremental
 
-# Detailed routing keeps every wire that is there and routes only the nets without one, so their count must
+# Detailed routing starts from the wires that are there and routes the nets without one, so their count must
 # stay near the number of nets edited. Global routing may add nets around congested spots.
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
@@ -228,22 +196,8 @@ flush $report
 if {$unrouted > 4 * [dict size $changed_nets] + 100} {
     error "eco: $unrouted nets lost their wires, against [dict size $changed_nets] edited"
 }
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -droute_end_iter 25 -verbose 1
-if {![file readable $drc_report]} {
-    error "eco: detailed routing wrote no marker report"
-}
-set markers [regexp -all -line {^violation type:} [read [set channel [open $drc_report]]]]
-close $channel
-puts $report "== detailed routing left $markers markers"
-flush $report
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-
-extract_both_corners $::env(OBJECTS_DIR)/5_4_eco_after.spef
-figures "after the ECO, flow constraints"
+# The reroute runs in a process of its own (flow/eco_route.tcl), since this session's timing data would add
+# to the detailed router's memory, and the figures after it in another (flow/eco_after.tcl); flow/eco.sh runs
+# them when this database is there.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edited.odb
 close $report

@@ -125,7 +125,8 @@ It is also `make test`. Other targets:
 | `make check-place` | Placement, then the constraint and floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `route` | Clock tree and routing |
-| `make eco` | The scripted ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps, replayed on a fresh read of the routed database (`flow/eco_apply.tcl`); with `ECO_REROUTE=1` also cells added and moved, with a local reroute |
+| `make eco` | The scripted ECO on the routed database (`flow/eco.sh`, `flow/eco.tcl`): threshold-voltage swaps, replayed on a fresh read of the routed database (`flow/eco_apply.tcl`); with `ECO_REROUTE=1`, when the margins are not met, also sizing and hold cells, whose nets `flow/eco_route.tcl` routes again in a process of its own, and the figures after it (`flow/eco_after.tcl`) |
+| `make eco-trial` | The ECO with its second stage on a copy of the routed database (variant `eco_trial`), asking for 40 ps of setup margin (`ECO_TRIAL_MARGIN`) |
 | `make final` | The final database with GDS, from the ECO's result |
 | `make signoff` | The whole flow to GDS, `signoff run` whole with our own checks beside it; fails if any fails |
 | `make own-checks` | Our own checks on the final database (below) |
@@ -176,12 +177,22 @@ so the FF SPEF is the same extraction as the SS one.
   3, so the reset `FREQ_INIT` at the centre of a 0.5% spread leaves
   0.15% of margin, less with sparser data or SLOTS = 4
   (`runs/loop_lock.rst`).
-- The ECO's second stage (cells added and moved, local reroute) has not
-  been seen to finish. Its first stage (threshold-voltage swaps,
-  replayed on the routed database) is in `make final` since commit
-  3a093ec, and found nothing to repair in close2, close3, release,
-  r11, r12 or r13. No other ECO script or patch has been written for a
-  layout of this RTL.
+- The ECO's second stage (`ECO_REROUTE=1`) ran to the end once, in
+  `make eco-trial` on a copy of run r14's routed database with 40 ps of
+  setup margin asked (`runs/r14.rst`): 117 cells added, sized or moved, 272
+  nets routed again with no marker left, setup from +26.4 to +33.8 ps
+  and hold from +4.9 to +8.4 ps after extraction, 6.2 ps short of the
+  margin asked. It repairs setup by sizing, pin and threshold swaps and
+  hold by hold cells only: on a routed block the resizer builds its
+  buffer trees from global routes that reach only part of some nets'
+  pins (RSZ-0074), so `repair_design` runs only when slew or
+  capacitance misses and would then stop. Its reroute walks the whole
+  block and took 1 h 20 min and 40.3 GB. The trial's database was not
+  taken through the final stage or sign-off. The first stage
+  (threshold-voltage swaps, replayed on the routed database) is in
+  `make final`, and found nothing to repair in close2, close3, release,
+  r11, r12, r13 or r14. No other ECO script or patch has been written
+  for a layout of this RTL.
 - Hold was met with +4.9 ps at FF in run r13. A top that times the
   block flat may read hold inside it a few ps worse than the block
   alone, so the integration notes ask for flat hold timing across it.
