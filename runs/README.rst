@@ -382,3 +382,13 @@ stage says otherwise.
      - 0 after 5 passes; none beyond a stock block's at sign-off
      - 19,187 (sign-off cell area); 137,750 cells
      - r13.rst
+   * - r14 (run r13's flow with the detailed router on jemalloc; the ECO's second stage on a copy of the routed database)
+     - 047bbf0, 3
+     - synthesis to GDS, ``make signoff`` (``SIGNOFF PASS``, own checks all pass); ``make eco-trial`` with 40 ps of setup margin asked
+     - +0.026 (sign-off)
+     - 0
+     - +0.0049 (sign-off)
+     - 0 (M2 54.4%)
+     - 0 after 5 passes (3 h 17 min, 40.9 GB); none beyond a stock block's at sign-off
+     - 19,187 (sign-off cell area); 137,750 cells
+     - r14.rst

@@ -18,7 +18,11 @@ macros.
 The block is **signed off**. Run r13 (`runs/r13.rst`) laid out the RTL
 on main from a clean checkout to GDS, and its whole sign-off run ends
 `SIGNOFF PASS` with 27 checks passed and nothing in `signoff/pending`.
-Every own check passes too (`make own-checks`).
+Every own check passes too (`make own-checks`). Run r14
+(`runs/r14.rst`) laid out the same RTL and flow with the detailed router
+on jemalloc, with run r13's markers per pass, layout picture and
+figures: `make signoff` ends `SIGNOFF PASS` with 29 checks passed, and
+the own checks pass.
 
 **Release 1.0** stays the latest release: commit 0d99733, RTL 90858af,
 hand-off views of run release, not signed off (`runs/release.rst`).
@@ -40,7 +44,7 @@ estimates.
 | rx_clk insertion, capture-flop skew, SS / FF | 150 ps, 20 ps | at most 119.7 / 69.6 ps; at most 2.0 ps |
 | Lane pin window, both modes, SS and FF | met | worst +374.5 ps setup, +243.7 ps hold |
 | Global routing overflow | none | none (M2 54.4% used) |
-| Detailed routing markers | none | none after 5 passes (1 h 48 min, 47.0 GB) |
+| Detailed routing markers | none | none after 5 passes (1 h 48 min, 47.0 GB; run r14 on jemalloc: 3 h 17 min, 40.9 GB) |
 | Setup and hold, both modes, SS and FF (extracted) | met | met (worst setup +26.4 ps at SS, hold +4.9 ps at FF) |
 | Shift hold of `scan_en` at every SE pin, FF | met | met (no hold path in mode shift under +4.9 ps at FF) |
 | Slew, capacitance, clock slew | limits, 60 ps at TT | no pin over (clock slew 34.1 ps) |
